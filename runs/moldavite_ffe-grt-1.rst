@@ -79,6 +79,11 @@ by name and kept them: ``top-grt-4`` ended at 594.5 ps.
      - 528 to 562 ps
      - 567.5 ps
      - 54.3 ps
+   * - ``final``, the mended hook and hold one corner a session
+     - 504.1 to 558.8 ps
+     - 525.8 to 560.2 ps
+     - 560.2 ps
+     - 56.1 ps
 
 Timing
 ------
@@ -86,20 +91,31 @@ Timing
 .. list-table::
    :header-rows: 1
 
+   * - Run, global-route parasitics
+     - Setup WNS, TNS at SS
+     - Hold WNS at SS
+     - Hold WNS, TNS at FF
    * - ``top-grt-4``
-     - SS
-     - FF
-   * - Setup WNS, TNS
      - -12.4 ps, -14.4 ps
-     - +151.0 ps, 0
-   * - Hold WNS, TNS
-     - -14.0 ps, -17.7 ps
+     - -14.0 ps
      - -24.0 ps, -111.8 ps
+   * - ``final``
+     - -2.3 ps, -2.3 ps
+     - +5.3 ps
+     - +5.0 ps, 0
 
-The setup misses are the scan outputs of the tiles of rows 0 and 1 (``scan_out[3]``,
-``scan_out[5]``), which run from the chain ends of the north tiles to their pins on the
-south edge. The hold misses are scan inputs of SRAM write registers and sample
-registers in the west band, left after the flow's hold repair (589 buffers, 24
-minutes) because the groups moved again when the flow routed for good. The detailed
-route of ``moldavite_ffe-route-1`` was started from this database to bring up the rest
-of the flow, not as the final layout.
+In ``top-grt-4`` the setup misses were the scan outputs of the tiles of rows 0 and 1
+(``scan_out[3]``, ``scan_out[5]``), which run from the chain ends of the north tiles to
+their pins on the south edge. The hold misses were scan inputs of SRAM write registers
+and sample registers in the west band, left although the flow's own repair (589
+buffers, 24 minutes) ended at +5.0 ps. That repair sees both corners in one session,
+where the port budgets count from one register chosen for both corners. Sign-off times
+each corner alone: at FF the groups with many delay buffers come in earlier than those
+with long wires, the mean moves, and ``scan_in[21]`` to its first flop missed by
+24.0 ps against a reference 61 ps before the capturing flop. Hold is now repaired once
+more one corner a session after global route (``flow/moldavite_ffe/corner_hold.tcl``):
+in the final run it found 9 endpoints at FF and none at SS.
+
+The final run (``build/moldavite_ffe/final``, the committed flow from the placement of
+``top-cts-5`` on) was routed in detail from this database, and ``top-grt-4`` was routed
+as well to bring up the rest of the flow.
