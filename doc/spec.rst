@@ -619,6 +619,13 @@ IR drop, threshold voltage and fanout
 The drops of the two levels add, and together they meet the 3% per rail of the
 requirement. LVT cells are unrestricted.
 
+The plan duplicates the multiple and digit-select registers after placement, one copy
+near each tile that reads them. We write the copies in the RTL instead, one for each
+tile behind its own clock gate (``ffe_multiples`` and ``ffe_coeff``), so that synthesis
+keeps them apart and each register drives the pins of one tile only. No netlist step is
+then needed, sign-off's equivalence check covers the copies with the rest of the RTL,
+and the placer puts each copy beside the pins of its tile.
+
 Cells
 ~~~~~
 
