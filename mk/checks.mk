@@ -2,7 +2,7 @@
 CHECKS_DIR   ?= build/checks
 ASAP7_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: scan-flush-tile four-state
+.PHONY: scan-flush-tile scan-flush-top four-state
 
 # SCAN FLUSH OF THE PLACED TILE
 # The netlist is written from the placed database, where the chains are already
@@ -12,6 +12,17 @@ SCAN_TILE_ODB ?= $(TILE_RESULTS)/3_place.odb
 scan-flush-tile:
 	python3 scripts/scan_flush.py --odb $(SCAN_TILE_ODB) --top ffe_tile --clock clk \
 	  --hold rst_n=1 --period-ns 10 --work $(CHECKS_DIR)/scan_flush_tile
+
+# SCAN FLUSH OF THE TOP
+# The tiles are simulated from their own netlist, so the 16 chains that run through them
+# are checked across the tile ports. Both clocks pulse at every shift, and scan_mode is
+# held high as in the scan shift mode.
+SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+scan-flush-top:
+	python3 scripts/scan_flush.py --odb $(SCAN_TOP_ODB) --netlist $(TILE_VIEWS)/ffe_tile.v \
+	  --extra-model tb/models/fakeram_256x128.v --top moldavite_ffe --clock clk --clock cfg_clk \
+	  --hold rst_n=1 --hold cfg_rst_n=1 --hold scan_mode=1 --period-ns 10 --work $(CHECKS_DIR)/scan_flush_top
 
 # FOUR-STATE SIMULATION OF THE TOP RTL
 # Icarus with the kit's clock gate model, since X on an enable or a missing reset shows

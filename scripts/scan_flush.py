@@ -5,6 +5,7 @@ import random
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 FLUSH_PREFIX = "0011" * 4   # every flop sees both values and both transitions
@@ -261,10 +262,13 @@ def flatten(modules, cells, flat, module, prefix, port_nets):
         connected = {}
         for pin, tokens in pins.items():
             bits = expression_bits(module, tokens)
-            if len(bits) > 1:
-                raise FlushError(f"{path}: pin {pin} has {len(bits)} bits")
-            if bits:
+            if len(bits) == 1:
                 connected[pin] = net_of(bits[0])
+                continue
+
+            # Bus pins of a macro, most significant bit first
+            for index, bit in enumerate(bits):
+                connected[f"{pin}[{len(bits) - 1 - index}]"] = net_of(bit)
         flat.cells.append((cell, path, connected))
 
 
@@ -282,7 +286,7 @@ class Graph:
                 self.flops.append(path)
             for pin, net in pins.items():
                 net = flat.find(net)
-                if pin in outputs:
+                if pin.split("[")[0] in outputs:
                     self.output_net.setdefault(path, {})[pin] = net
                 else:
                     self.loads.setdefault(net, []).append((path, pin))
@@ -413,9 +417,9 @@ def write_netlist_from_odb(odb, netlist, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--netlist", action="append", help="Verilog netlist with the scan chains stitched")
-    source.add_argument("--odb", help="database to write the netlist from")
+    parser.add_argument("--odb", help="database to write the top netlist from")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="Verilog netlist with the scan chains stitched, or of a hardened block in it")
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True, help="folder for the bench, netlist copy and logs")
     parser.add_argument("--clock", action="append", default=None, help="clock port, pulsed at every shift")
@@ -434,13 +438,15 @@ def main():
 
     try:
         # Netlist and models
+        netlists = []
         if arguments.odb:
             if not Path(arguments.odb).is_file():
                 raise FlushError(f"no database {arguments.odb}")
-            netlists = [work / f"{arguments.top}.v"]
+            netlists.append(work / f"{arguments.top}.v")
             write_netlist_from_odb(Path(arguments.odb).resolve(), netlists[0], work)
-        else:
-            netlists = [Path(path).resolve() for path in arguments.netlist]
+        netlists += [Path(path).resolve() for path in arguments.netlist]
+        if not netlists:
+            raise FlushError("no --odb or --netlist given")
         for path in netlists:
             if not path.is_file():
                 raise FlushError(f"no netlist {path}")
@@ -476,8 +482,10 @@ def main():
         print(f"{arguments.top}: {len(graph.flops)} scan flops, {len(chains)} chains")
 
         # Shift simulation
-        # A cut chain is traced short, so the run is long enough for all flops on one chain.
-        cycles = len(graph.flops) + len(FLUSH_PREFIX) + TAIL_CYCLES
+        # The run follows the longest traced chain. A chain passes only at exactly its traced
+        # length, so a cut or joined chain fails whether or not its real latency is in reach.
+        longest = max(len(chain[2]) for chain in chains)
+        cycles = longest + len(FLUSH_PREFIX) + TAIL_CYCLES
         generator = random.Random(PATTERN_SEED)
         patterns = []
         for _ in chains:
@@ -498,7 +506,9 @@ def main():
         executable = work / "scan_flush.vvp"
         run(["iverilog", "-g2012", "-o", str(executable), "-s", "scan_flush_bench", str(bench), str(simulated)]
             + [str(path) for path in models + extra_models], work / "compile.log")
+        start = time.monotonic()
         run(["vvp", "-n", str(executable)], work / "simulate.log")
+        elapsed = time.monotonic() - start
 
         outputs = {}
         finished = False
@@ -510,6 +520,7 @@ def main():
                 finished = True
         if not finished or len(outputs) != cycles:
             raise FlushError(f"simulation stopped after {len(outputs)} of {cycles} cycles, see {work / 'simulate.log'}")
+        print(f"{cycles} shift cycles simulated in {elapsed:.0f} s")
 
         # Verdict by chain
         failures = 0
@@ -517,7 +528,7 @@ def main():
             column = [outputs[cycle][len(chains) - 1 - index].lower() for cycle in range(cycles)]
             found = measured_latency(patterns[index], column, cycles - TAIL_CYCLES)
             polarity = "inverted" if parity else "not inverted"
-            seen = "pattern not seen" if found is None else \
+            seen = f"pattern not seen within {cycles - TAIL_CYCLES} cycles" if found is None else \
                 f"pattern out after {found[0]} cycles, {'inverted' if found[1] else 'not inverted'}"
             if problem is None:
                 expected = f"{len(flops)} flops, {polarity}"
