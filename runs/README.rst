@@ -125,3 +125,12 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 0
      -
      - 81,404 (die), 5,189 (cells)
+   * - ``moldavite_ffe-scan-1``
+     - top
+     - scan flush of the 24 chains on the clock tree database
+     -
+     -
+     -
+     -
+     -
+     - 12,436 scan flops
