@@ -37,6 +37,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by placement"
 
+# UNREAD INPUTS
+# The control port takes word-aligned byte addresses, and its widest register holds
+# 11 bits.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]",
+  "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]",
+  "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]",
+  "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "bits 1 and 0 of the byte address and bits 31 to 11 of the write data are ignored, as the interface states"
+
 # POWER
 # The top is fed at its bumps, each rail's about 50 um apart over its M9 straps, at five
 # points along each strap under a 16 um pad. The points are written by
