@@ -42,16 +42,42 @@ proc read_flat_design {{parasitics 1}} {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
   }
 
-  # Every net with a load must carry parasitics.
+  # Every net with a load must carry parasitics. Drivers with no load (dummy clock
+  # loads, spare ties, ignored inputs) have none in either SPEF.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
+      || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
     error "no count of unannotated drivers in: $report"
   }
-  if {$unannotated} {
-    puts $report
-    error "$unannotated drivers without parasitics"
+  set names {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match "Found *" $name]} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] != $listed + $partial} {
+    error "[llength $names] names for $listed unannotated and $partial partially annotated drivers"
+  }
+  set loaded {}
+  foreach name $names {
+    if {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name is neither a pin nor a port"
+    }
+    if {$net ni {"" NULL} && [llength [sta::net_load_pins $net]]} {
+      lappend loaded $name
+    }
+  }
+  puts "Parasitics: [llength $names] drivers without them, [llength $loaded] of these with loads"
+  if {[llength $loaded]} {
+    puts [join [lrange $loaded 0 19] "\n"]
+    error "[llength $loaded] drivers with loads have no parasitics"
   }
   return $tiles
 }
