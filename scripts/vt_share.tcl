@@ -5,11 +5,17 @@ read_db $::env(VT_ODB)
 set limit [expr {[info exists ::env(VT_SLVT_LIMIT_PCT)] ? $::env(VT_SLVT_LIMIT_PCT) : 25}]
 
 # CELLS BY THRESHOLD VOLTAGE
-# Taps, fill and decap cells have no signal pin and are not counted.
+# Taps, fill and decap cells have no signal pin and are not counted. Macros (the tiles
+# and SRAMs at the top) are counted apart, since each tile is judged on its own.
 set counts [dict create LVT 0 RVT 0 SLVT 0]
 set unknown {}
+set macros 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macros
+    continue
+  }
   set signal 0
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -31,6 +37,7 @@ set total [tcl::mathop::+ {*}[dict values $counts]]
 if {!$total} {
   error "VT share: no standard cells in $::env(VT_ODB)"
 }
+puts "$macros macros not counted"
 dict for {flavour count} $counts {
   puts [format "%-4s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
