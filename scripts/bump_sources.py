@@ -5,11 +5,12 @@ import odb
 
 # BUMP PLAN
 # Each rail has its bumps on a grid about 50 um apart: VDD over every other VDD strap on
-# M9, VSS over the VSS straps in between, with the VSS rows halfway between the VDD rows.
-# A bump is a 16 um pad, so it feeds its strap at five points over that length.
+# M9, VSS over the VSS strap just west of each of those, with the VSS rows halfway
+# between the VDD rows. Both rails then have the same number of bumps. A bump is a
+# 16 um pad, so it feeds its strap at five points over that length.
 ROW_PITCH = 50.0
 FIRST_ROW = {"VDD": 25.0, "VSS": 50.0}
-FIRST_STRAP = {"VDD": 0, "VSS": 1}
+FIRST_STRAP = {"VDD": 0, "VSS": 0}
 PAD = 16.0
 POINTS = 5
 LAYER = "M9"

@@ -50,7 +50,7 @@ reason = "bits 1 and 0 of the byte address and bits 31 to 11 of the write data a
 
 # POWER
 # The top is fed at its bumps, each rail's about 50 um apart over its M9 straps, at five
-# points along each strap under a 16 um pad. The points are written by
+# points along each strap under a 16 um pad, 40 bumps a rail. The points are written by
 # scripts/bump_sources.py from the top's grid.
 [power]
 sources.VDD = [
@@ -256,158 +256,196 @@ sources.VDD = [
   ["M9", 183.080, 383.000],
 ]
 sources.VSS = [
-  ["M9", 28.680, 42.000],
-  ["M9", 28.680, 46.000],
-  ["M9", 28.680, 50.000],
-  ["M9", 28.680, 54.000],
-  ["M9", 28.680, 58.000],
-  ["M9", 28.680, 92.000],
-  ["M9", 28.680, 96.000],
-  ["M9", 28.680, 100.000],
-  ["M9", 28.680, 104.000],
-  ["M9", 28.680, 108.000],
-  ["M9", 28.680, 142.000],
-  ["M9", 28.680, 146.000],
-  ["M9", 28.680, 150.000],
-  ["M9", 28.680, 154.000],
-  ["M9", 28.680, 158.000],
-  ["M9", 28.680, 192.000],
-  ["M9", 28.680, 196.000],
-  ["M9", 28.680, 200.000],
-  ["M9", 28.680, 204.000],
-  ["M9", 28.680, 208.000],
-  ["M9", 28.680, 242.000],
-  ["M9", 28.680, 246.000],
-  ["M9", 28.680, 250.000],
-  ["M9", 28.680, 254.000],
-  ["M9", 28.680, 258.000],
-  ["M9", 28.680, 292.000],
-  ["M9", 28.680, 296.000],
-  ["M9", 28.680, 300.000],
-  ["M9", 28.680, 304.000],
-  ["M9", 28.680, 308.000],
-  ["M9", 28.680, 342.000],
-  ["M9", 28.680, 346.000],
-  ["M9", 28.680, 350.000],
-  ["M9", 28.680, 354.000],
-  ["M9", 28.680, 358.000],
-  ["M9", 28.680, 392.000],
-  ["M9", 28.680, 396.000],
-  ["M9", 28.680, 400.000],
-  ["M9", 71.880, 42.000],
-  ["M9", 71.880, 46.000],
-  ["M9", 71.880, 50.000],
-  ["M9", 71.880, 54.000],
-  ["M9", 71.880, 58.000],
-  ["M9", 71.880, 92.000],
-  ["M9", 71.880, 96.000],
-  ["M9", 71.880, 100.000],
-  ["M9", 71.880, 104.000],
-  ["M9", 71.880, 108.000],
-  ["M9", 71.880, 142.000],
-  ["M9", 71.880, 146.000],
-  ["M9", 71.880, 150.000],
-  ["M9", 71.880, 154.000],
-  ["M9", 71.880, 158.000],
-  ["M9", 71.880, 192.000],
-  ["M9", 71.880, 196.000],
-  ["M9", 71.880, 200.000],
-  ["M9", 71.880, 204.000],
-  ["M9", 71.880, 208.000],
-  ["M9", 71.880, 242.000],
-  ["M9", 71.880, 246.000],
-  ["M9", 71.880, 250.000],
-  ["M9", 71.880, 254.000],
-  ["M9", 71.880, 258.000],
-  ["M9", 71.880, 292.000],
-  ["M9", 71.880, 296.000],
-  ["M9", 71.880, 300.000],
-  ["M9", 71.880, 304.000],
-  ["M9", 71.880, 308.000],
-  ["M9", 71.880, 342.000],
-  ["M9", 71.880, 346.000],
-  ["M9", 71.880, 350.000],
-  ["M9", 71.880, 354.000],
-  ["M9", 71.880, 358.000],
-  ["M9", 71.880, 392.000],
-  ["M9", 71.880, 396.000],
-  ["M9", 71.880, 400.000],
-  ["M9", 115.080, 42.000],
-  ["M9", 115.080, 46.000],
-  ["M9", 115.080, 50.000],
-  ["M9", 115.080, 54.000],
-  ["M9", 115.080, 58.000],
-  ["M9", 115.080, 92.000],
-  ["M9", 115.080, 96.000],
-  ["M9", 115.080, 100.000],
-  ["M9", 115.080, 104.000],
-  ["M9", 115.080, 108.000],
-  ["M9", 115.080, 142.000],
-  ["M9", 115.080, 146.000],
-  ["M9", 115.080, 150.000],
-  ["M9", 115.080, 154.000],
-  ["M9", 115.080, 158.000],
-  ["M9", 115.080, 192.000],
-  ["M9", 115.080, 196.000],
-  ["M9", 115.080, 200.000],
-  ["M9", 115.080, 204.000],
-  ["M9", 115.080, 208.000],
-  ["M9", 115.080, 242.000],
-  ["M9", 115.080, 246.000],
-  ["M9", 115.080, 250.000],
-  ["M9", 115.080, 254.000],
-  ["M9", 115.080, 258.000],
-  ["M9", 115.080, 292.000],
-  ["M9", 115.080, 296.000],
-  ["M9", 115.080, 300.000],
-  ["M9", 115.080, 304.000],
-  ["M9", 115.080, 308.000],
-  ["M9", 115.080, 342.000],
-  ["M9", 115.080, 346.000],
-  ["M9", 115.080, 350.000],
-  ["M9", 115.080, 354.000],
-  ["M9", 115.080, 358.000],
-  ["M9", 115.080, 392.000],
-  ["M9", 115.080, 396.000],
-  ["M9", 115.080, 400.000],
-  ["M9", 158.280, 42.000],
-  ["M9", 158.280, 46.000],
-  ["M9", 158.280, 50.000],
-  ["M9", 158.280, 54.000],
-  ["M9", 158.280, 58.000],
-  ["M9", 158.280, 92.000],
-  ["M9", 158.280, 96.000],
-  ["M9", 158.280, 100.000],
-  ["M9", 158.280, 104.000],
-  ["M9", 158.280, 108.000],
-  ["M9", 158.280, 142.000],
-  ["M9", 158.280, 146.000],
-  ["M9", 158.280, 150.000],
-  ["M9", 158.280, 154.000],
-  ["M9", 158.280, 158.000],
-  ["M9", 158.280, 192.000],
-  ["M9", 158.280, 196.000],
-  ["M9", 158.280, 200.000],
-  ["M9", 158.280, 204.000],
-  ["M9", 158.280, 208.000],
-  ["M9", 158.280, 242.000],
-  ["M9", 158.280, 246.000],
-  ["M9", 158.280, 250.000],
-  ["M9", 158.280, 254.000],
-  ["M9", 158.280, 258.000],
-  ["M9", 158.280, 292.000],
-  ["M9", 158.280, 296.000],
-  ["M9", 158.280, 300.000],
-  ["M9", 158.280, 304.000],
-  ["M9", 158.280, 308.000],
-  ["M9", 158.280, 342.000],
-  ["M9", 158.280, 346.000],
-  ["M9", 158.280, 350.000],
-  ["M9", 158.280, 354.000],
-  ["M9", 158.280, 358.000],
-  ["M9", 158.280, 392.000],
-  ["M9", 158.280, 396.000],
-  ["M9", 158.280, 400.000],
+  ["M9", 7.080, 42.000],
+  ["M9", 7.080, 46.000],
+  ["M9", 7.080, 50.000],
+  ["M9", 7.080, 54.000],
+  ["M9", 7.080, 58.000],
+  ["M9", 7.080, 92.000],
+  ["M9", 7.080, 96.000],
+  ["M9", 7.080, 100.000],
+  ["M9", 7.080, 104.000],
+  ["M9", 7.080, 108.000],
+  ["M9", 7.080, 142.000],
+  ["M9", 7.080, 146.000],
+  ["M9", 7.080, 150.000],
+  ["M9", 7.080, 154.000],
+  ["M9", 7.080, 158.000],
+  ["M9", 7.080, 192.000],
+  ["M9", 7.080, 196.000],
+  ["M9", 7.080, 200.000],
+  ["M9", 7.080, 204.000],
+  ["M9", 7.080, 208.000],
+  ["M9", 7.080, 242.000],
+  ["M9", 7.080, 246.000],
+  ["M9", 7.080, 250.000],
+  ["M9", 7.080, 254.000],
+  ["M9", 7.080, 258.000],
+  ["M9", 7.080, 292.000],
+  ["M9", 7.080, 296.000],
+  ["M9", 7.080, 300.000],
+  ["M9", 7.080, 304.000],
+  ["M9", 7.080, 308.000],
+  ["M9", 7.080, 342.000],
+  ["M9", 7.080, 346.000],
+  ["M9", 7.080, 350.000],
+  ["M9", 7.080, 354.000],
+  ["M9", 7.080, 358.000],
+  ["M9", 7.080, 392.000],
+  ["M9", 7.080, 396.000],
+  ["M9", 7.080, 400.000],
+  ["M9", 50.280, 42.000],
+  ["M9", 50.280, 46.000],
+  ["M9", 50.280, 50.000],
+  ["M9", 50.280, 54.000],
+  ["M9", 50.280, 58.000],
+  ["M9", 50.280, 92.000],
+  ["M9", 50.280, 96.000],
+  ["M9", 50.280, 100.000],
+  ["M9", 50.280, 104.000],
+  ["M9", 50.280, 108.000],
+  ["M9", 50.280, 142.000],
+  ["M9", 50.280, 146.000],
+  ["M9", 50.280, 150.000],
+  ["M9", 50.280, 154.000],
+  ["M9", 50.280, 158.000],
+  ["M9", 50.280, 192.000],
+  ["M9", 50.280, 196.000],
+  ["M9", 50.280, 200.000],
+  ["M9", 50.280, 204.000],
+  ["M9", 50.280, 208.000],
+  ["M9", 50.280, 242.000],
+  ["M9", 50.280, 246.000],
+  ["M9", 50.280, 250.000],
+  ["M9", 50.280, 254.000],
+  ["M9", 50.280, 258.000],
+  ["M9", 50.280, 292.000],
+  ["M9", 50.280, 296.000],
+  ["M9", 50.280, 300.000],
+  ["M9", 50.280, 304.000],
+  ["M9", 50.280, 308.000],
+  ["M9", 50.280, 342.000],
+  ["M9", 50.280, 346.000],
+  ["M9", 50.280, 350.000],
+  ["M9", 50.280, 354.000],
+  ["M9", 50.280, 358.000],
+  ["M9", 50.280, 392.000],
+  ["M9", 50.280, 396.000],
+  ["M9", 50.280, 400.000],
+  ["M9", 93.480, 42.000],
+  ["M9", 93.480, 46.000],
+  ["M9", 93.480, 50.000],
+  ["M9", 93.480, 54.000],
+  ["M9", 93.480, 58.000],
+  ["M9", 93.480, 92.000],
+  ["M9", 93.480, 96.000],
+  ["M9", 93.480, 100.000],
+  ["M9", 93.480, 104.000],
+  ["M9", 93.480, 108.000],
+  ["M9", 93.480, 142.000],
+  ["M9", 93.480, 146.000],
+  ["M9", 93.480, 150.000],
+  ["M9", 93.480, 154.000],
+  ["M9", 93.480, 158.000],
+  ["M9", 93.480, 192.000],
+  ["M9", 93.480, 196.000],
+  ["M9", 93.480, 200.000],
+  ["M9", 93.480, 204.000],
+  ["M9", 93.480, 208.000],
+  ["M9", 93.480, 242.000],
+  ["M9", 93.480, 246.000],
+  ["M9", 93.480, 250.000],
+  ["M9", 93.480, 254.000],
+  ["M9", 93.480, 258.000],
+  ["M9", 93.480, 292.000],
+  ["M9", 93.480, 296.000],
+  ["M9", 93.480, 300.000],
+  ["M9", 93.480, 304.000],
+  ["M9", 93.480, 308.000],
+  ["M9", 93.480, 342.000],
+  ["M9", 93.480, 346.000],
+  ["M9", 93.480, 350.000],
+  ["M9", 93.480, 354.000],
+  ["M9", 93.480, 358.000],
+  ["M9", 93.480, 392.000],
+  ["M9", 93.480, 396.000],
+  ["M9", 93.480, 400.000],
+  ["M9", 136.680, 42.000],
+  ["M9", 136.680, 46.000],
+  ["M9", 136.680, 50.000],
+  ["M9", 136.680, 54.000],
+  ["M9", 136.680, 58.000],
+  ["M9", 136.680, 92.000],
+  ["M9", 136.680, 96.000],
+  ["M9", 136.680, 100.000],
+  ["M9", 136.680, 104.000],
+  ["M9", 136.680, 108.000],
+  ["M9", 136.680, 142.000],
+  ["M9", 136.680, 146.000],
+  ["M9", 136.680, 150.000],
+  ["M9", 136.680, 154.000],
+  ["M9", 136.680, 158.000],
+  ["M9", 136.680, 192.000],
+  ["M9", 136.680, 196.000],
+  ["M9", 136.680, 200.000],
+  ["M9", 136.680, 204.000],
+  ["M9", 136.680, 208.000],
+  ["M9", 136.680, 242.000],
+  ["M9", 136.680, 246.000],
+  ["M9", 136.680, 250.000],
+  ["M9", 136.680, 254.000],
+  ["M9", 136.680, 258.000],
+  ["M9", 136.680, 292.000],
+  ["M9", 136.680, 296.000],
+  ["M9", 136.680, 300.000],
+  ["M9", 136.680, 304.000],
+  ["M9", 136.680, 308.000],
+  ["M9", 136.680, 342.000],
+  ["M9", 136.680, 346.000],
+  ["M9", 136.680, 350.000],
+  ["M9", 136.680, 354.000],
+  ["M9", 136.680, 358.000],
+  ["M9", 136.680, 392.000],
+  ["M9", 136.680, 396.000],
+  ["M9", 136.680, 400.000],
+  ["M9", 179.880, 42.000],
+  ["M9", 179.880, 46.000],
+  ["M9", 179.880, 50.000],
+  ["M9", 179.880, 54.000],
+  ["M9", 179.880, 58.000],
+  ["M9", 179.880, 92.000],
+  ["M9", 179.880, 96.000],
+  ["M9", 179.880, 100.000],
+  ["M9", 179.880, 104.000],
+  ["M9", 179.880, 108.000],
+  ["M9", 179.880, 142.000],
+  ["M9", 179.880, 146.000],
+  ["M9", 179.880, 150.000],
+  ["M9", 179.880, 154.000],
+  ["M9", 179.880, 158.000],
+  ["M9", 179.880, 192.000],
+  ["M9", 179.880, 196.000],
+  ["M9", 179.880, 200.000],
+  ["M9", 179.880, 204.000],
+  ["M9", 179.880, 208.000],
+  ["M9", 179.880, 242.000],
+  ["M9", 179.880, 246.000],
+  ["M9", 179.880, 250.000],
+  ["M9", 179.880, 254.000],
+  ["M9", 179.880, 258.000],
+  ["M9", 179.880, 292.000],
+  ["M9", 179.880, 296.000],
+  ["M9", 179.880, 300.000],
+  ["M9", 179.880, 304.000],
+  ["M9", 179.880, 308.000],
+  ["M9", 179.880, 342.000],
+  ["M9", 179.880, 346.000],
+  ["M9", 179.880, 350.000],
+  ["M9", 179.880, 354.000],
+  ["M9", 179.880, 358.000],
+  ["M9", 179.880, 392.000],
+  ["M9", 179.880, 396.000],
+  ["M9", 179.880, 400.000],
 ]
 
 # CROSSINGS
