@@ -130,6 +130,12 @@ The static IR drop inside the block is budgeted at 2.5% in the top grid and 0.5%
 the tiles, 3% per rail in all, with 5 mW assumed for each SRAM. The chip grid's own drop
 comes on top of that.
 
+The drop was analysed with the block fed from bumps over its M9 straps, 40 for each rail
+(``scripts/bump_sources.py``). VDD bumps stand over every other VDD strap, from the
+strap at x = 10.28 um, in rows 50 um apart from y = 25 um. VSS bumps stand over the VSS
+strap 3.2 um west of each VDD column, in rows halfway between the VDD rows. Each bump is
+a 16 um pad. The chip's bump map must feed the block at least this densely on each rail.
+
 Scan
 ----
 
