@@ -51,9 +51,10 @@ top-synth-early:
 # Both levels from a clean checkout to GDS, the sign-off runs and the project's own
 # checks. The tile runs first, because the top takes its views and its sign-off report.
 .PHONY: signoff views
-signoff: tile-signoff scan-flush-tile four-state top-route top-checks
+signoff: tile-signoff scan-flush-tile four-state top-route top-checks scan-flush-top
 	signoff run signoff/moldavite_ffe.toml -j 8 --out build/signoff-top-full
 
 # HAND-OFF VIEWS
-# The tile's GDS, LEF, Liberty by corner, netlist, SPEF and SDC in build/ffe_tile/views.
-views: tile-views
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level, in
+# build/ffe_tile/views and build/moldavite_ffe/views.
+views: tile-views top-views

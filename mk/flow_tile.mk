@@ -118,10 +118,10 @@ TILE_FINAL := $(TILE_RESULTS)/6_final.odb
 
 tile-views: tile-route
 	rm -rf $(TILE_VIEWS)
-	$(TILE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ffe_tile/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics \
+	$(TILE_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics \
 	  VIEW_ODB=$(TILE_FINAL) VIEW_DIR=$(TILE_VIEWS)
 	for corner in slow typical fast; do \
-	  $(TILE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ffe_tile/view_liberty.tcl RUN_LOG_NAME_STEM=view_liberty_$$corner \
+	  $(TILE_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_liberty.tcl RUN_LOG_NAME_STEM=view_liberty_$$corner \
 	    VIEW_ODB=$(TILE_FINAL) VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=$$corner || exit 1; \
 	done
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/ffe_tile.gds

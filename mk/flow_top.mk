@@ -33,6 +33,7 @@ TOP_CTS_SETTINGS = PRE_CTS_TCL TOP_GATE_REGION TOP_GATE_CELL SKIP_CTS_REPAIR_TIM
 TOP_ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TOP_CLOCK_TARGET \
   TOP_CLOCK_TOLERANCE POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT \
   GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
+TOP_ECO_SETTINGS = TOP_ECO_TCL ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TILE_DELAY_TRIM
 TOP_FINISH_SETTINGS = FILL_CONFIG PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 .PHONY: top-stamps top-synth top-place top-early top-cts top-grt top-route
@@ -45,6 +46,7 @@ top-stamps:
 	  --stage place 3_ "$(TOP_PLACE_SETTINGS)" \
 	  --stage cts 4_ "$(TOP_CTS_SETTINGS)" \
 	  --stage route 5_ "$(TOP_ROUTE_SETTINGS)" \
+	  --stage eco 5_route. "$(TOP_ECO_SETTINGS)" \
 	  --stage finish 6_ "$(TOP_FINISH_SETTINGS)"
 
 # SYNTHESIS
@@ -85,7 +87,9 @@ top-cts: top-place
 # Congestion and timing are judged here, before detailed routing starts.
 # Hold is then repaired once more one corner a session, as sign-off times it
 # (flow/moldavite_ffe/corner_hold.tcl). The stamp keeps a later make from repeating it.
-TOP_HOLD_STAMP := $(TOP_WORK)/stamps/corner_hold
+# It lies among the route stage's results, so that top-stamps deletes it with them and
+# touches it with them when they are kept.
+TOP_HOLD_STAMP := $(TOP_RESULTS)/5_1_grt.corner_hold
 
 top-grt: top-cts
 	$(TOP_ORFS) grt
@@ -100,10 +104,39 @@ $(TOP_HOLD_STAMP): $(TOP_RESULTS)/5_1_grt.odb
 	done
 	touch $@
 
-# DETAILED ROUTE, FILL AND GDS
+# DETAILED ROUTE, ECO, FILL AND GDS
+# The ECO (flow/moldavite_ffe/eco.tcl) repairs the routed database at SS and then at
+# FF, from the router's own result in 5_3_fillcell.odb, and writes 5_route.odb, which
+# finish then fills and streams. Its stamp lies among the route stage's results.
+TOP_ECO_STAMP := $(TOP_RESULTS)/5_route.eco
+
 top-route: top-grt
 	$(TOP_ORFS) route
+	$(MAKE) --no-print-directory $(TOP_ECO_STAMP)
 	$(TOP_ORFS) finish
+
+$(TOP_ECO_STAMP): $(TOP_RESULTS)/5_3_fillcell.odb
+	for corner in slow fast; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco.tcl RUN_LOG_NAME_STEM=eco_$$corner \
+	    ECO_CORNER=$$corner || exit 1; \
+	done
+	touch $@
+
+# HAND-OFF VIEWS
+# Written from the routed top as for the tile: SPEF, netlist, abstract and SDC in one
+# session, then the Liberty views in a session for each corner. The GDS holds the tiles.
+TOP_VIEWS := $(TOP_WORK)/views
+
+.PHONY: top-views
+top-views: top-route
+	rm -rf $(TOP_VIEWS)
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics \
+	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_liberty.tcl RUN_LOG_NAME_STEM=view_liberty_$$corner \
+	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/moldavite_ffe.gds
 
 # LAYOUT PICTURE
 # doc/images/moldavite_ffe_placed.png is drawn from the placed DEF that the placed
@@ -143,23 +176,64 @@ TOP_FLAT   = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESUL
   FLAT_TILE_NETLIST=$(TILE_VIEWS)/ffe_tile.v FLAT_TILE_SPEF=$(TILE_VIEWS)/ffe_tile.spef \
   FLAT_SDC=$(CURDIR)/constraints/moldavite_ffe/func.sdc
 TOP_STA    = sta -no_init -no_splash -exit scripts/$(1).tcl > $(TOP_REPORTS)/$(2).log 2>&1 \
-  && cat $(TOP_REPORTS)/$(2).log || { cat $(TOP_REPORTS)/$(2).log; exit 1; }
+  && cat $(TOP_REPORTS)/$(2).log || { cat $(TOP_REPORTS)/$(2).log; false; }
 
 .PHONY: top-checks
+TOP_CHECK_FAILS = $(TOP_REPORTS)/top_checks_failed.txt
 top-checks:
+	rm -f $(TOP_CHECK_FAILS)
 	$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FLAT_CORNER=slow \
-	  FLAT_REPORT=$(TOP_REPORTS)/flat_timing_slow.rpt $(call TOP_STA,flat_timing,flat_timing_slow)
+	  FLAT_REPORT=$(TOP_REPORTS)/flat_timing_slow.rpt $(call TOP_STA,flat_timing,flat_timing_slow) \
+	  || echo flat_timing_slow >> $(TOP_CHECK_FAILS)
 	$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,FAST_LIB_FILES)' FLAT_CORNER=fast \
-	  FLAT_REPORT=$(TOP_REPORTS)/flat_timing_fast.rpt $(call TOP_STA,flat_timing,flat_timing_fast)
+	  FLAT_REPORT=$(TOP_REPORTS)/flat_timing_fast.rpt $(call TOP_STA,flat_timing,flat_timing_fast) \
+	  || echo flat_timing_fast >> $(TOP_CHECK_FAILS)
 	$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FLAT_INSERTION_LIMIT_PS=595 FLAT_SKEW_LIMIT_PS=100 \
-	  $(call TOP_STA,flat_clock,flat_clock)
+	  $(call TOP_STA,flat_clock,flat_clock) || echo flat_clock >> $(TOP_CHECK_FAILS)
 	$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FANOUT_LIMIT=24 \
-	  $(call TOP_STA,feeder_fanout,feeder_fanout)
-	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share VT_ODB=$(TOP_FINAL)
+	  $(call TOP_STA,feeder_fanout,feeder_fanout) || echo feeder_fanout >> $(TOP_CHECK_FAILS)
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share VT_ODB=$(TOP_FINAL) \
+	  || echo vt_share >> $(TOP_CHECK_FAILS)
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/top_channels.tcl RUN_LOG_NAME_STEM=top_channels \
-	  CHANNEL_ODB=$(TOP_FINAL) CHANNEL_LIMIT_UM=10
+	  CHANNEL_ODB=$(TOP_FINAL) CHANNEL_LIMIT_UM=10 || echo top_channels >> $(TOP_CHECK_FAILS)
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
-	  CHECK_ODB=$(TOP_FINAL)
+	  CHECK_ODB=$(TOP_FINAL) || echo check_top_floorplan >> $(TOP_CHECK_FAILS)
+	@if [ -s $(TOP_CHECK_FAILS) ]; then echo "Top checks FAIL: $$(tr '\n' ' ' < $(TOP_CHECK_FAILS))"; exit 1; fi
+	@echo "Top checks PASS"
+
+# CHECKS ON BAD INPUTS
+# Each check above is run once on a copy of the routed top made bad on purpose
+# (tests/cases/top_bad_layout.tcl and top_bad_netlist.py), and this target fails unless
+# every one of them fails.
+TOP_BAD := $(TOP_WORK)/bad_inputs
+TOP_EXPECT_FAIL = { $(1) > $(TOP_BAD)/$(2).log 2>&1 && { echo "$(2) passed a bad input"; exit 1; } || \
+  grep -h -E "FAIL|Error" $(TOP_BAD)/$(2).log | grep -v "^make" | head -n 4; }
+
+.PHONY: top-checks-bad
+top-checks-bad:
+	rm -rf $(TOP_BAD)
+	mkdir -p $(TOP_BAD)
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/top_bad_layout.tcl RUN_LOG_NAME_STEM=bad_layout \
+	  BAD_FINAL_ODB=$(TOP_FINAL) BAD_DIR=$(TOP_BAD) > $(TOP_BAD)/make_layout.log 2>&1
+	python3 tests/cases/top_bad_netlist.py $(TOP_RESULTS)/6_final.v $(TOP_BAD)
+	touch $(TOP_BAD)/empty.spef
+	$(call TOP_EXPECT_FAIL,$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FLAT_CORNER=slow \
+	  FLAT_TOP_NETLIST=$(TOP_BAD)/bad_clock.v FLAT_REPORT=$(TOP_BAD)/flat_timing.rpt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl,flat_timing_clock)
+	$(call TOP_EXPECT_FAIL,$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FLAT_CORNER=slow \
+	  FLAT_TILE_SPEF=$(TOP_BAD)/empty.spef FLAT_REPORT=$(TOP_BAD)/flat_timing.rpt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl,flat_timing_spef)
+	$(call TOP_EXPECT_FAIL,$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FLAT_TOP_NETLIST=$(TOP_BAD)/bad_clock.v \
+	  FLAT_INSERTION_LIMIT_PS=595 FLAT_SKEW_LIMIT_PS=100 sta -no_init -no_splash -exit scripts/flat_clock.tcl,flat_clock)
+	$(call TOP_EXPECT_FAIL,$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FLAT_TOP_NETLIST=$(TOP_BAD)/bad_fanout.v \
+	  FANOUT_LIMIT=24 sta -no_init -no_splash -exit scripts/feeder_fanout.tcl,feeder_fanout)
+	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_bad \
+	  VT_ODB=$(TOP_BAD)/bad_vt.odb,vt_share)
+	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/top_channels.tcl RUN_LOG_NAME_STEM=top_channels_bad \
+	  CHANNEL_ODB=$(TOP_BAD)/bad_layout.odb CHANNEL_LIMIT_UM=10,top_channels)
+	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_top_floorplan_bad CHECK_ODB=$(TOP_BAD)/bad_layout.odb,check_top_floorplan)
+	@echo "Top checks on bad inputs: every one failed"
 
 # BUMP FEED POINTS
 # The [power] sources of signoff/moldavite_ffe.toml, written from the top's grid.

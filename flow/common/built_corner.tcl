@@ -3,14 +3,18 @@ proc corner_libraries {corner} {
   if {![dict exists $names $corner]} {
     error "no corner $corner, only [dict keys $names]"
   }
+  # A level with macros lists its typical views with the cells
+  if {$corner eq "typical" && [info exists ::env(TYPICAL_LIB_FILES)]} {
+    return $::env(TYPICAL_LIB_FILES)
+  }
   return $::env([dict get $names $corner])
 }
 
 # Opens a database with its clock tree at one corner, in function mode as signed off.
-# Parasitics are estimated from placement or from the stored global route, or read
-# from a SPEF file.
+# Parasitics are estimated from placement or from the stored global route, extracted
+# from the routed wires, or read from a SPEF file.
 proc open_built_corner {odb corner {parasitics placement}} {
-  foreach file [concat [list $odb] [expr {$parasitics in {placement global_route} ? "" : $parasitics}]] {
+  foreach file [concat [list $odb] [expr {$parasitics in {placement global_route extracted} ? "" : $parasitics}]] {
     if {![file exists $file]} {
       error "no file $file"
     }
@@ -35,6 +39,13 @@ proc open_built_corner {odb corner {parasitics placement}} {
         error "no global route in $odb"
       }
       estimate_parasitics -global_routing
+    }
+    extracted {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      set spef $::env(OBJECTS_DIR)/built_corner_$corner.spef
+      write_spef $spef
+      read_spef $spef
     }
     default {
       read_spef $parasitics

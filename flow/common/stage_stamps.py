@@ -94,8 +94,10 @@ def main():
         stamp.write_text(digest + "\n")
 
     now = time.time()
+    # A later stage may have deleted a kept result whose name matches its prefix too.
     for path in keep:
-        os.utime(path, (now, now))
+        if path.exists():
+            os.utime(path, (now, now))
     if not changed:
         print("stage_stamps: every stage is up to date")
 

@@ -37,6 +37,7 @@ TILE_VIEWS    ?= $(PROJECT_ROOT)/build/ffe_tile/views
 TILE_LEF      ?= $(TILE_VIEWS)/ffe_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEWS)/ffe_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_VIEWS)/ffe_tile_fast.lib
+TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/ffe_tile_typical.lib
 TILE_GDS      ?= $(TILE_VIEWS)/ffe_tile.gds
 SRAM_LEF       = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -54,6 +55,7 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB) $(SRAM_LIB)
 
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/wire_rc.tcl
 
@@ -137,6 +139,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # Rows are filled with plain fillers only. Decap cells carry M1 shapes, and placed
 # after detailed routing they can break spacing to the router's pin access.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# ECO
+# The routed database is repaired at SS and then at FF, one corner a session, with
+# parasitics extracted from its wires (eco.tcl reads 5_3_fillcell.odb, writes 5_route.odb).
+export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl
+export ECO_SLEW_MARGIN  = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 5
+export ECO_TILE_DELAY_TRIM = 2
 
 # FINISH
 # The SRAM is a black box of the kit with no layout of its own.

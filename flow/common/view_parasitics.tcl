@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] .. common built_corner.tcl]
 
+# Hand-off views of one level, named after the design: SPEF, netlist, abstract and SDC.
 set odb $::env(VIEW_ODB)
 set views $::env(VIEW_DIR)
+set name $::env(DESIGN_NAME)
 file mkdir $views
 open_built_corner $odb slow
 
@@ -9,7 +11,7 @@ open_built_corner $odb slow
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/ffe_tile.spef
+write_spef $views/$name.spef
 
 # NETLIST, ABSTRACT AND CONSTRAINTS
 # Taps, fill and decap cells have no function and stay out of the netlist.
@@ -28,6 +30,6 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $views/ffe_tile.v
-write_abstract_lef -bloat_occupied_layers $views/ffe_tile.lef
-write_sdc -digits 3 $views/ffe_tile.sdc
+write_verilog -remove_cells $physical $views/$name.v
+write_abstract_lef -bloat_occupied_layers $views/$name.lef
+write_sdc -digits 3 $views/$name.sdc

@@ -1,0 +1,152 @@
+source [file join [file dirname [info script]] .. common built_corner.tcl]
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# ROUTED DATABASE AT ONE CORNER
+# The round at SS starts from the router's result, the round at FF from that of SS.
+set corner $::env(ECO_CORNER)
+set odb $::env(RESULTS_DIR)/5_route.odb
+set start [expr {$corner eq "slow" ? "$::env(RESULTS_DIR)/5_3_fillcell.odb" : $odb}]
+open_built_corner $start $corner extracted
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+puts [format "before: setup WNS %.1f ps, hold WNS %.1f ps at %s" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner]
+
+# STATE BEFORE THE REPAIR
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# TILE TRUNK
+# Flat timing of the routed top put the tiles' flops about 50 ps after the top's, since
+# the balance on trial global-route parasitics overrated the delay of the top's own
+# tree. The last ECO_TILE_DELAY_TRIM delay buffers ahead of the tile trunk are removed,
+# nearest the trunk first, and their loads join the net before them.
+if {$corner eq "slow" && $::env(ECO_TILE_DELAY_TRIM) > 0} {
+  set chain {}
+  set iterm [[$block findInst tile_clock_trunk_0] findITerm A]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match clock_delay_* [$buffer getName]]} {
+      break
+    }
+    lappend chain $buffer
+    set iterm [$buffer findITerm A]
+  }
+  if {[llength $chain] < $::env(ECO_TILE_DELAY_TRIM)} {
+    error "ECO: [llength $chain] delay buffers ahead of the tile trunk, fewer than $::env(ECO_TILE_DELAY_TRIM)"
+  }
+  foreach buffer [lrange $chain 0 [expr {$::env(ECO_TILE_DELAY_TRIM) - 1}]] {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    puts "ECO: removed [$buffer getName] ([[$buffer getMaster] getName]) ahead of the tile trunk"
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+}
+
+# REPAIR
+# At SS the scan enable tree is repaired for slew with scan_en free, since the case
+# analysis of function mode hides its nets from repair_design. Setup and hold at SS
+# follow, and hold alone at FF.
+global_route -start_incremental
+if {$corner eq "slow"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Cells that the repair left alone keep their place
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES OF CHANGED NETS
+# A net is routed again when its pins changed or when one of its cells moved or was
+# resized, since its old wires no longer reach the pins.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [dict get $cells_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
+  [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+set spef $::env(OBJECTS_DIR)/eco_$corner.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+puts [format "after: setup WNS %.1f ps, hold WNS %.1f ps at %s" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner]
+write_db $odb
