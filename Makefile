@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 SIGNOFF_OUT := build/signoff-runs
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 
 include $(sort $(wildcard mk/*.mk))
 
