@@ -134,3 +134,12 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      -
      - 12,436 scan flops
+   * - ``moldavite_ffe-route-1``
+     - top
+     - routed, GDS, sign-off FAIL
+     - -20.6
+     - -40.8
+     - -12.4
+     - 0
+     - 0
+     - 81,401 (die), 37,210 (cells)
