@@ -13,6 +13,11 @@ The filter has 9 taps (``NUM_TAPS`` in ``rtl/ffe_pkg.sv``), the planned value, w
 the first synthesis may move within 7 to 11 to bring the tile nearest its size
 estimate.
 
+The RTL is frozen at commit ``40244ea`` (rtl/ as of 2026-12-20). Both levels were
+placed, routed and signed off from it, and later work changed only constraints, flow
+scripts, sign-off settings and documents. A later change to the RTL is made as an ECO,
+with its patch applied to a copy, so that the frozen design still rebuilds.
+
 Below, N stands for ``NUM_TAPS``. Figures that depend on it are given as formulas or in
 the table of tap counts, and figures marked as planned were estimated at 9 taps and
 are replaced from synthesis and placement. Ports, registers, firmware sequences and the
