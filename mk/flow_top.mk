@@ -106,12 +106,15 @@ $(TOP_HOLD_STAMP): $(TOP_RESULTS)/5_1_grt.odb
 
 # DETAILED ROUTE, ECO, FILL AND GDS
 # The ECO (flow/moldavite_ffe/eco.tcl) repairs the routed database at SS and then at
-# FF, from the router's own result in 5_3_fillcell.odb, and writes 5_route.odb, which
-# finish then fills and streams. Its stamp lies among the route stage's results.
-TOP_ECO_STAMP := $(TOP_RESULTS)/5_route.eco
+# FF, from the router's own result in 5_3_fillcell.odb, with extracted parasitics. The
+# block is then routed again in full (flow/moldavite_ffe/eco_route.tcl) and written as
+# 5_route.odb, which finish fills and streams. The stamp lies among the route stage's
+# results. Detailed routing runs on TOP_ROUTE_CORES threads.
+TOP_ECO_STAMP   := $(TOP_RESULTS)/5_route.eco
+TOP_ROUTE_CORES ?= 12
 
 top-route: top-grt
-	$(TOP_ORFS) route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 	$(MAKE) --no-print-directory $(TOP_ECO_STAMP)
 	$(TOP_ORFS) finish
 
@@ -120,23 +123,9 @@ $(TOP_ECO_STAMP): $(TOP_RESULTS)/5_3_fillcell.odb
 	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco.tcl RUN_LOG_NAME_STEM=eco_$$corner \
 	    ECO_CORNER=$$corner || exit 1; \
 	done
+	$(TOP_RUN) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=eco_route
 	touch $@
-
-# HAND-OFF VIEWS
-# Written from the routed top as for the tile: SPEF, netlist, abstract and SDC in one
-# session, then the Liberty views in a session for each corner. The GDS holds the tiles.
-TOP_VIEWS := $(TOP_WORK)/views
-
-.PHONY: top-views
-top-views: top-route
-	rm -rf $(TOP_VIEWS)
-	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics \
-	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS)
-	for corner in slow typical fast; do \
-	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_liberty.tcl RUN_LOG_NAME_STEM=view_liberty_$$corner \
-	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/moldavite_ffe.gds
 
 # LAYOUT PICTURE
 # doc/images/moldavite_ffe_placed.png is drawn from the placed DEF that the placed

@@ -142,8 +142,9 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # ECO
 # The routed database is repaired at SS and then at FF, one corner a session, with
-# parasitics extracted from its wires (eco.tcl reads 5_3_fillcell.odb, writes 5_route.odb).
-export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl
+# parasitics extracted from its wires (eco.tcl reads 5_3_fillcell.odb, writes
+# 5_route.odb), and routed again in full (eco_route.tcl).
+export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl
 export ECO_SLEW_MARGIN  = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 5

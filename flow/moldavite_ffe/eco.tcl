@@ -100,7 +100,8 @@ foreach inst $locked {
 
 # WIRES OF CHANGED NETS
 # A net is routed again when its pins changed or when one of its cells moved or was
-# resized, since its old wires no longer reach the pins.
+# resized, since its old wires no longer reach the pins. Its old wires go now, so that
+# the next round extracts no stale wire, and global route gives it new guides.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -132,21 +133,4 @@ dict for {name net} $changed {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
   [dict size $changed] nets to route again"
 global_route -end_incremental
-
-# DETAILED ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# RESULT
-set spef $::env(OBJECTS_DIR)/eco_$corner.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-puts [format "after: setup WNS %.1f ps, hold WNS %.1f ps at %s" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner]
 write_db $odb
