@@ -25,6 +25,11 @@ proc open_built_corner {odb corner {parasitics placement}} {
   }
   read_db $odb
 
+  # Repairs keep to the cells that the flow allows
+  if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+
   # The port budgets count from the mean clock arrival, which needs the built tree.
   unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
   set ::clock_tree_built 1
