@@ -202,8 +202,10 @@ TOP_EXPECT_FAIL = { $(1) > $(TOP_BAD)/$(2).log 2>&1 && { echo "$(2) passed a bad
 top-checks-bad:
 	rm -rf $(TOP_BAD)
 	mkdir -p $(TOP_BAD)
-	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/top_bad_layout.tcl RUN_LOG_NAME_STEM=bad_layout \
-	  BAD_FINAL_ODB=$(TOP_FINAL) BAD_DIR=$(TOP_BAD) > $(TOP_BAD)/make_layout.log 2>&1
+	for kind in layout vt; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/top_bad_layout.tcl RUN_LOG_NAME_STEM=bad_$$kind \
+	    BAD_FINAL_ODB=$(TOP_FINAL) BAD_DIR=$(TOP_BAD) BAD_KIND=$$kind > $(TOP_BAD)/make_$$kind.log 2>&1 || exit 1; \
+	done
 	python3 tests/cases/top_bad_netlist.py $(TOP_RESULTS)/6_final.v $(TOP_BAD)
 	touch $(TOP_BAD)/empty.spef
 	$(call TOP_EXPECT_FAIL,$(TOP_FLAT) FLAT_LIBS='$(call TOP_LIBS,SLOW_LIB_FILES)' FLAT_CORNER=slow \

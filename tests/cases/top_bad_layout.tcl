@@ -1,48 +1,53 @@
 set final $::env(BAD_FINAL_ODB)
 set out $::env(BAD_DIR)
 file mkdir $out
-
-# FLOORPLAN AND CHANNELS
-# The northmost tile of the west column moved 15 um north, and the first east tile
-# turned to R0, so that its pin edge faces the die edge.
 read_db $final
-set block [ord::get_db_block]
-set north {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ffe_tile" && [$inst getOrient] eq "R0"} {
-    if {$north eq "" || [[$inst getBBox] yMin] > [[$north getBBox] yMin]} {
-      set north $inst
+
+if {$::env(BAD_KIND) eq "layout"} {
+  # FLOORPLAN AND CHANNELS
+  # The northmost tile of the west column moved 15 um north, and the first east tile
+  # turned to R0, so that its pin edge faces the die edge.
+  set block [ord::get_db_block]
+  set north {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ffe_tile" && [$inst getOrient] eq "R0"} {
+      if {$north eq "" || [[$inst getBBox] yMin] > [[$north getBBox] yMin]} {
+        set north $inst
+      }
     }
-  }
 }
 lassign [$north getLocation] x y
+$north setPlacementStatus PLACED
 $north setLocation $x [expr {$y + 15 * [$block getDbUnitsPerMicron]}]
 puts "moved [$north getName] 15 um north"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ffe_tile" && [$inst getOrient] eq "MY"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
     puts "turned [$inst getName] to R0"
     break
   }
 }
 write_db $out/bad_layout.odb
+}
 
-# SLVT SHARE
-# Every third standard cell swapped for its SLVT twin
-read_db $final
-read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-set db [ord::get_db]
-set swapped 0
-set index 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin] && [incr index] % 3 == 0} {
-    set master [$db findMaster $twin]
-    if {$master ne "NULL"} {
-      $inst swapMaster $master
-      incr swapped
+if {$::env(BAD_KIND) eq "vt"} {
+  # SLVT SHARE
+  # Every third standard cell swapped for its SLVT twin
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  set db [ord::get_db]
+  set swapped 0
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin] && [incr index] % 3 == 0} {
+      set master [$db findMaster $twin]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr swapped
+      }
     }
-  }
 }
 puts "swapped $swapped cells to SLVT"
 write_db $out/bad_vt.odb
+}
