@@ -202,7 +202,7 @@ TOP_EXPECT_FAIL = { $(1) > $(TOP_BAD)/$(2).log 2>&1 && { echo "$(2) passed a bad
 top-checks-bad:
 	rm -rf $(TOP_BAD)
 	mkdir -p $(TOP_BAD)
-	for kind in layout vt; do \
+	for kind in channel orient vt; do \
 	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/top_bad_layout.tcl RUN_LOG_NAME_STEM=bad_$$kind \
 	    BAD_FINAL_ODB=$(TOP_FINAL) BAD_DIR=$(TOP_BAD) BAD_KIND=$$kind > $(TOP_BAD)/make_$$kind.log 2>&1 || exit 1; \
 	done
@@ -221,9 +221,9 @@ top-checks-bad:
 	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_bad \
 	  VT_ODB=$(TOP_BAD)/bad_vt.odb,vt_share)
 	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/top_channels.tcl RUN_LOG_NAME_STEM=top_channels_bad \
-	  CHANNEL_ODB=$(TOP_BAD)/bad_layout.odb CHANNEL_LIMIT_UM=10,top_channels)
+	  CHANNEL_ODB=$(TOP_BAD)/bad_channel.odb CHANNEL_LIMIT_UM=10,top_channels)
 	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_top_floorplan_bad CHECK_ODB=$(TOP_BAD)/bad_layout.odb,check_top_floorplan)
+	  RUN_LOG_NAME_STEM=check_top_floorplan_bad CHECK_ODB=$(TOP_BAD)/bad_orient.odb,check_top_floorplan)
 	@echo "Top checks on bad inputs: every one failed"
 
 # BUMP FEED POINTS

@@ -2,12 +2,11 @@ set final $::env(BAD_FINAL_ODB)
 set out $::env(BAD_DIR)
 file mkdir $out
 read_db $final
+set block [ord::get_db_block]
 
-if {$::env(BAD_KIND) eq "layout"} {
-  # FLOORPLAN AND CHANNELS
-  # The northmost tile of the west column moved 15 um north, and the first east tile
-  # turned to R0, so that its pin edge faces the die edge.
-  set block [ord::get_db_block]
+if {$::env(BAD_KIND) eq "channel"} {
+  # CHANNELS
+  # The northmost tile of the west column moved 15 um north
   set north {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ffe_tile" && [$inst getOrient] eq "R0"} {
@@ -15,20 +14,26 @@ if {$::env(BAD_KIND) eq "layout"} {
         set north $inst
       }
     }
-}
-lassign [$north getLocation] x y
-$north setPlacementStatus PLACED
-$north setLocation $x [expr {$y + 15 * [$block getDbUnitsPerMicron]}]
-puts "moved [$north getName] 15 um north"
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ffe_tile" && [$inst getOrient] eq "MY"} {
-    $inst setPlacementStatus PLACED
-    $inst setOrient R0
-    puts "turned [$inst getName] to R0"
-    break
   }
+  lassign [$north getLocation] x y
+  $north setPlacementStatus PLACED
+  $north setLocation $x [expr {$y + 15 * [$block getDbUnitsPerMicron]}]
+  puts "moved [$north getName] 15 um north"
+  write_db $out/bad_channel.odb
 }
-write_db $out/bad_layout.odb
+
+if {$::env(BAD_KIND) eq "orient"} {
+  # FLOORPLAN
+  # The first east tile turned to R0, so that its pin edge faces the die edge
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ffe_tile" && [$inst getOrient] eq "MY"} {
+      $inst setPlacementStatus PLACED
+      $inst setOrient R0
+      puts "turned [$inst getName] to R0"
+      break
+    }
+  }
+  write_db $out/bad_orient.odb
 }
 
 if {$::env(BAD_KIND) eq "vt"} {
@@ -38,7 +43,7 @@ if {$::env(BAD_KIND) eq "vt"} {
   set db [ord::get_db]
   set swapped 0
   set index 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin] && [incr index] % 3 == 0} {
       set master [$db findMaster $twin]
@@ -47,7 +52,7 @@ if {$::env(BAD_KIND) eq "vt"} {
         incr swapped
       }
     }
-}
-puts "swapped $swapped cells to SLVT"
-write_db $out/bad_vt.odb
+  }
+  puts "swapped $swapped cells to SLVT"
+  write_db $out/bad_vt.odb
 }

@@ -31,7 +31,8 @@ def main():
     shared = [name.strip() for name in bus_0.split(",")][-1]
     start, bus_1 = tile_bus(text, "u_tile_1", "dig_sel")
     names = [name.strip() for name in bus_1.split(",")]
-    rewired = ",\n    ".join([shared] * 30 + names[30:])
+    # Escaped names end at white space, so a space goes before each comma
+    rewired = " ,\n    ".join([shared] * 30 + names[30:]) + " "
     bad = text[:start] + rewired + text[start + len(bus_1):]
     (args.out / "bad_fanout.v").write_text(bad)
     print(f"30 dig_sel pins of u_tile_1 joined to {shared}")
