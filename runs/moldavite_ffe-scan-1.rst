@@ -91,4 +91,7 @@ Two broken netlists, kept under ``build/checks/scan_flush_top_broken``:
 
 The flush checks connections, order, polarity and that ``scan_en``, ``scan_mode`` and the
 clock gates let the shift through. It has no delays: shift timing is left to sign-off's
-``shift`` mode. It has not yet run on the routed top.
+``shift`` mode.
+
+On the routed top of ``moldavite_ffe-eco-1`` (``make scan-flush-top``) all 24 chains
+passed again with the same lengths and polarities, in 540 s of simulation.

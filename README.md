@@ -9,14 +9,17 @@ through a request/acknowledge register port on its own clock. The block is built
 ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 `moldavite_ffe`.
 
-![Placed top level](doc/images/moldavite_ffe_placed.png)
+![Routed top level](doc/images/moldavite_ffe_routed.png)
 
-**Status: not signed off.** The tile `ffe_tile` is routed to GDS and its full sign-off
-run gives SIGNOFF OPEN, with one open item (four control mutants that only hold a clock
-gate's enable). The top has its clock tree and global route on the routed tile's views,
-with no overflow and setup met, but its clock reaches the latest flop 638.2 ps after
-`clk`, over the 595 ps cap, and hold at FF misses by 2.7 ps. The top is not yet routed
-and has no full sign-off run. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS and have had a full sign-off
+run. The tile `ffe_tile` gives SIGNOFF OPEN with one open item (four control mutants
+that only hold a clock gate's enable). The top `moldavite_ffe` was routed, repaired by a
+scripted ECO on the routed database and routed again. Its last full sign-off run
+(`moldavite_ffe-eco-1`) gave SIGNOFF FAIL, because that ECO put in delay cells that the
+flow bars, as long-wire repeaters. The ECO was mended and run again
+(`moldavite_ffe-eco-2`), but its detailed route had not finished when this state
+landed, so it has no results yet. Every open item is listed in `signoff/pending`. The
+RTL is frozen at commit `40244ea`.
 
 ## Targets and results
 
@@ -33,15 +36,21 @@ sign-off run unless the run says otherwise.
 | Clock insertion inside the tile at SS, 5% OCV | 220 ps (plan's share of 595 ps) | 203.7 ps latest flop | `ffe_tile-route-2` |
 | Tile utilization | 58% | 58.07% | `ffe_tile-route-2` |
 | Tile static IR drop | 0.5% | 0.247% | `ffe_tile-route-2` |
-| SLVT share | at most 25% a level | tile 0%, top 0% (placed) | `ffe_tile-route-2`, `moldavite_ffe-place-trial` |
 | Tile cells at first synthesis | nearest 24,000 with 7 to 11 taps | 22,767 at 9 taps | `ffe_tile-taps-1` |
-| Top placed WNS at SS | within 5% of the period | +27.9 ps on views of the placed tile | `moldavite_ffe-place-trial` |
-| Top setup at SS and hold at FF, global route | not negative | +9.2 ps, -2.7 ps | `moldavite_ffe-grt-1` |
-| Clock insertion, `clk` pin to any flop, 5% OCV | at most 595 ps | 638.2 ps at global route, not yet flat on routed netlists | `moldavite_ffe-grt-1` |
-| Clock skew over every core flop | at most 100 ps | 87.1 ps at global route | `moldavite_ffe-grt-1` |
-| Fanout of digit-select and multiple registers after routing | at most 24 loads | not yet measured; each register drives one tile pin in the RTL | |
-| Top static IR drop | 2.5% | not yet run | |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN, top not run | `ffe_tile-route-2` |
+| Top setup at SS, flat over both netlists | not negative | -329.2 ps (before the ECO -20.6 ps) | `moldavite_ffe-eco-1` |
+| Top hold at SS and FF, flat | not negative | +11.0 ps at SS, -0.4 ps at FF (before the ECO -9.1 and -14.6 ps) | `moldavite_ffe-eco-1` |
+| Top setup and hold, sign-off (tiles by their Liberty views) | not negative | setup -329.2 ps, hold -0.4 ps at FF | `moldavite_ffe-eco-1` |
+| Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | 498.7 ps latest flop (before the ECO 549.4 ps) | `moldavite_ffe-eco-1` |
+| Clock skew over every core flop, tiles included, flat | at most 100 ps | 84.9 ps over 12,124 clock pins (before the ECO 133.9 ps) | `moldavite_ffe-eco-1` |
+| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,324 nets | `moldavite_ffe-eco-1` |
+| Top static IR drop | 2.5% | VDD 2.26%, VSS 2.37% (40 bumps a rail) | `moldavite_ffe-route-1`, `signoff --only ir` |
+| SLVT share | at most 25% a level | tile 0%, top 0% of 37,397 cells | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
+| Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-route-1` |
+| Scan flush, 24 top chains | every chain passes | 24 of 24 on the routed top | `moldavite_ffe-scan-1`, `moldavite_ffe-eco-1` |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN, top FAIL (`moldavite_ffe-eco-1`) | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
+
+Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
+top), as `signoff` draws them, and treats its black-box SRAMs by their LEF pins.
 
 ## Building
 
@@ -57,6 +66,12 @@ sign-off's design, bench, coverage and mutant checks on both levels, takes the t
 through global placement with the flow's own checks and a scan flush, and runs
 sign-off's early checks on both levels (the top on its synthesized netlist).
 
+`make signoff` builds both levels, with the top's ECO, runs the project's checks and
+sign-off. It has not been run end to end from a clean checkout. Its stages were run one
+by one on this machine, and the routed top in `runs/` carries hold buffers that the
+repair after global route put in before that repair kept to the flow's cell list (9
+`HB4xp67` cells), so a rebuild will differ there.
+
 The tile's control mutants miss the bar: 5 of 9 are caught, and the four survivors hold
 the T2 clock-gate enable, which cannot change the tile's outputs. No test can catch
 them, and sign-off's equivalence proof does not finish at the tile's size, so the item
@@ -71,9 +86,11 @@ stands in `signoff/pending`.
 | `make tile-place`, `make top-place` | Synthesis to placement with placed timing at SS |
 | `make tile-checks`, `make tile-signoff` | Routed tile, hand-off views, the project's checks, full sign-off |
 | `make scan-flush-tile` | Shift through both tile chains in Icarus |
-| `make top-grt`, `make top-route` | Top clock tree, global route, then detailed route and GDS |
+| `make top-grt`, `make top-route` | Top clock tree, global route, then detailed route, the ECO and GDS |
+| `make top-checks`, `make top-checks-bad` | Flat timing and clock, feeder fanout, SLVT share, channels and floorplan of the routed top; each again on a bad copy, where it must fail |
+| `make scan-flush-top` | Shift through the 24 top chains in Icarus, the tiles by their netlist |
 | `make signoff` | Both levels from a clean checkout to GDS, sign-off and the project's checks |
-| `make views` | The tile's hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
+| `make views` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 
 `build/` holds every result and is never committed.
 
@@ -86,7 +103,7 @@ stands in `signoff/pending`.
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS settings, floorplan, grid, scan and clock scripts by level |
-| `scripts/` | The project's own checks (stage balance, floorplan, clock insertion, Vt share) |
+| `scripts/` | The project's own checks (stage balance, floorplan, clock insertion, Vt share, flat timing and clock, feeder fanout, channels, scan flush) |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
