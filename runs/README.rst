@@ -152,3 +152,12 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 0
      - 0
      - 81,401 (die), 37,397 (cells)
+   * - ``moldavite_ffe-checks-1``
+     - top
+     - project checks on the routed top and on bad copies
+     - -329.2 (flat)
+     - -680.8 (flat)
+     - -0.4 (flat)
+     -
+     -
+     -
