@@ -90,7 +90,7 @@ Sign-off of the repaired top
 ----------------------------
 
 ``signoff run signoff/moldavite_ffe.toml -j 8 --record`` on this database passed
-structure (with the ignored control-port bits listed), IR (VDD 2.26%, VSS 2.37% with 40
+structure (with the ignored control-port bits listed), IR (VDD 2.24%, VSS 2.35% with 40
 bumps a rail), clocks, crossings, equivalence, the bench on both netlists, placement,
 grid and routing, and failed these::
 

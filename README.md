@@ -42,10 +42,10 @@ sign-off run unless the run says otherwise.
 | Top setup and hold, sign-off (tiles by their Liberty views) | not negative | setup -329.2 ps, hold -0.4 ps at FF | `moldavite_ffe-eco-1` |
 | Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | 498.7 ps latest flop (before the ECO 549.4 ps) | `moldavite_ffe-eco-1` |
 | Clock skew over every core flop, tiles included, flat | at most 100 ps | 84.9 ps over 12,124 clock pins (before the ECO 133.9 ps) | `moldavite_ffe-eco-1` |
-| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,324 nets | `moldavite_ffe-eco-1` |
-| Top static IR drop | 2.5% | VDD 2.26%, VSS 2.37% (40 bumps a rail) | `moldavite_ffe-route-1`, `signoff --only ir` |
+| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,324 nets | `moldavite_ffe-checks-1` |
+| Top static IR drop | 2.5% | VDD 2.24%, VSS 2.35% (40 bumps a rail) | `moldavite_ffe-eco-1` |
 | SLVT share | at most 25% a level | tile 0%, top 0% of 37,397 cells | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
-| Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-route-1` |
+| Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-checks-1` |
 | Scan flush, 24 top chains | every chain passes | 24 of 24 on the routed top | `moldavite_ffe-scan-1`, `moldavite_ffe-eco-1` |
 | Sign-off | SIGNOFF PASS at both levels | tile OPEN, top FAIL (`moldavite_ffe-eco-1`) | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
 
