@@ -17,8 +17,8 @@ that only hold a clock gate's enable). The top `moldavite_ffe` was routed, repai
 scripted ECO on the routed database and routed again. Its last full sign-off run
 (`moldavite_ffe-eco-1`) gave SIGNOFF FAIL, because that ECO put in delay cells that the
 flow bars, as long-wire repeaters. The ECO was mended and run again
-(`moldavite_ffe-eco-2`), but its detailed route had not finished when this state
-landed, so it has no results yet. Every open item is listed in `signoff/pending`. The
+(`moldavite_ffe-eco-2`), but its detailed route was stopped unfinished so that this
+state could land, and it has no results yet. Every open item is listed in `signoff/pending`. The
 RTL is frozen at commit `40244ea`.
 
 ## Targets and results
