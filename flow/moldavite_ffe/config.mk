@@ -134,7 +134,9 @@ export TOP_CLOCK_TOLERANCE    = 10
 export HOLD_SLACK_MARGIN      = 5
 
 # ROUTING
+# TOP_HOLD_TCL is the hold repair one corner a session after global route.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export TOP_HOLD_TCL         = $(TOP_FLOW_DIR)/corner_hold.tcl
 
 # Rows are filled with plain fillers only. Decap cells carry M1 shapes, and placed
 # after detailed routing they can break spacing to the router's pin access.
