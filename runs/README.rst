@@ -145,7 +145,7 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 81,401 (die), 37,210 (cells)
    * - ``moldavite_ffe-eco-1``
      - top
-     - ECO on the routed top, routed again, GDS, sign-off FAIL
+     - ECO on the routed top, routed again, GDS, sign-off stopped in DRC
      - -329.2
      - -559.7
      - -0.4

@@ -89,7 +89,10 @@ again from the router's result as ``moldavite_ffe-eco-2``.
 Sign-off of the repaired top
 ----------------------------
 
-``signoff run signoff/moldavite_ffe.toml -j 8 --record`` on this database passed
+``signoff run signoff/moldavite_ffe.toml -j 8 --record`` on this database was stopped
+after 87 minutes, with DRC at 56 of its 173 windows, so that this state could land. It
+wrote no verdict and no row in ``runs/signoff.csv``. Of the checks that finished, it
+passed
 structure (with the ignored control-port bits listed), IR (VDD 2.24%, VSS 2.35% with 40
 bumps a rail), clocks, crossings, equivalence, the bench on both netlists, placement,
 grid and routing, and failed these::

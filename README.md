@@ -13,10 +13,12 @@ ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 
 **Status: not signed off.** Both levels are routed to GDS and have had a full sign-off
 run. The tile `ffe_tile` gives SIGNOFF OPEN with one open item (four control mutants
-that only hold a clock gate's enable). The top `moldavite_ffe` was routed, repaired by a
-scripted ECO on the routed database and routed again. Its last full sign-off run
-(`moldavite_ffe-eco-1`) gave SIGNOFF FAIL, because that ECO put in delay cells that the
-flow bars, as long-wire repeaters. The ECO was mended and run again
+that only hold a clock gate's enable). The top `moldavite_ffe` was routed and had a full
+sign-off run (`moldavite_ffe-route-1`, SIGNOFF FAIL), then was repaired by a scripted ECO
+on the routed database and routed again. Sign-off of the repaired top
+(`moldavite_ffe-eco-1`) failed on setup and slew, because that ECO put in delay cells
+that the flow bars, as long-wire repeaters; its DRC was stopped after 56 of 173 windows
+to land this state. The ECO was mended and run again
 (`moldavite_ffe-eco-2`), but its detailed route was stopped unfinished so that this
 state could land, and it has no results yet. Every open item is listed in `signoff/pending`. The
 RTL is frozen at commit `40244ea`.
@@ -47,7 +49,7 @@ sign-off run unless the run says otherwise.
 | SLVT share | at most 25% a level | tile 0%, top 0% of 37,397 cells | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
 | Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-checks-1` |
 | Scan flush, 24 top chains | every chain passes | 24 of 24 on the routed top | `moldavite_ffe-scan-1`, `moldavite_ffe-eco-1` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN, top FAIL (`moldavite_ffe-eco-1`) | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN; top FAIL in its full run, and FAIL on slack, electrical and LVS after the ECO (DRC not finished) | `ffe_tile-route-2`, `moldavite_ffe-route-1`, `moldavite_ffe-eco-1` |
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
 top), as `signoff` draws them, and treats its black-box SRAMs by their LEF pins.
