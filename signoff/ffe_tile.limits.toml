@@ -22,3 +22,11 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+# Square at 58% utilization of the frozen RTL's cells, as the top is floorplanned
+# around it.
+[[goal]]
+figure = "die_area_um2"
+min = 4690
+max = 4790

@@ -74,3 +74,10 @@ min = 64
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# OUTLINE
+# 2:1 rectangle around eight tiles in two columns and the SRAM band.
+[[goal]]
+figure = "die_area_um2"
+min = 80600
+max = 82200
