@@ -127,6 +127,47 @@ foreach clock [dict keys $groups] {
   }
 }
 
+# CHAIN TAILS
+# A chain that leaves a hardened block on a scan-out port ends on the own flop nearest
+# that port. From a block far from the port edge, the long wire is then timed from flop
+# to flop, and the port is driven from beside it.
+if {[info exists ::env(SCAN_TAIL_PORTS)]} {
+  set tail_clock $::env(SCAN_TAIL_CLOCK)
+  set candidates [dict get $groups $tail_clock]
+  foreach out_port [scan_ports $::env(SCAN_TAIL_PORTS)] {
+    set out_term [$block findBTerm $out_port]
+    set net [$out_term getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"
+        || ![[[$driver getInst] getMaster] isBlock]} {
+      error "SCAN: $out_port is not driven by a block's scan output"
+    }
+    lassign [centre [$out_term getBBox]] px py
+    set best {}
+    foreach inst $candidates {
+      lassign [centre [$inst getBBox]] fx fy
+      set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $inst $distance]
+      }
+    }
+    set tail [lindex $best 0]
+    set candidates [lsearch -all -inline -not -exact $candidates $tail]
+
+    $out_term disconnect
+    [$tail findITerm SI] connect $net
+    set output [$tail findITerm QN]
+    set tail_net [$output getNet]
+    if {$tail_net eq "NULL"} {
+      set tail_net [odb::dbNet_create $block "[$tail getName]_scan"]
+      $output connect $tail_net
+    }
+    $out_term connect $tail_net
+    utl::info FLW 9105 [format "Scan: %s ends on %s, %.1f um from the port." \
+      $out_port [$tail getName] [expr {double([lindex $best 1]) / [$block getDbUnitsPerMicron]}]]
+  }
+  dict set groups $tail_clock $candidates
+}
+
 set die [$block getDieArea]
 foreach clock [dict keys $groups] {
   set ports {}

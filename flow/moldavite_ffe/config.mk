@@ -96,6 +96,12 @@ export SCAN_IN_PORTS     = scan_in?1[6-9]? scan_in?2[0-3]?
 export SCAN_OUT_PORTS    = scan_out?1[6-9]? scan_out?2[0-3]?
 export SCAN_EXCLUDE      = *_sync/* u_tile_* u_ram_*/u_sram
 
+# Each tile chain (0 to 15) ends on the top's clk flop nearest its scan-out port. The
+# north tiles lie about 400 um from the south edge, which left too little of the
+# port's half period for the wire.
+export SCAN_TAIL_PORTS = scan_out?[0-9]? scan_out?1[0-5]?
+export SCAN_TAIL_CLOCK = clk
+
 # PLACEMENT
 # The placer's routability mode estimates demand over each net's bounding box, so the
 # buses that cross a tile column count as demand over the tile, where the top has only
@@ -131,7 +137,8 @@ export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_STEP   = 25
 export TOP_CLOCK_TARGET       = 530
 export TOP_CLOCK_TOLERANCE    = 10
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 20
 
 # ROUTING
 # TOP_HOLD_TCL is the hold repair one corner a session after global route.
@@ -145,12 +152,14 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # ECO
 # The routed database is repaired at SS and then at FF, one corner a session, with
 # parasitics extracted from its wires (eco.tcl reads 5_3_fillcell.odb, writes
-# 5_route.odb), and routed again in full (eco_route.tcl).
+# 5_route.odb), and routed again in full (eco_route.tcl). At SS the tiles' clock group
+# is first brought back to the middle of the top's flop arrivals, within
+# TOP_CLOCK_TOLERANCE. Routing moved setup by up to 30 ps and hold by up to 17 ps from
+# global route, and flat timing costs hold 4 to 6 ps more, hence the margins.
 export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl
 export ECO_SLEW_MARGIN  = 10
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 5
-export ECO_TILE_DELAY_TRIM = 2
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN  = 10
 
 # FINISH
 # The SRAM is a black box of the kit with no layout of its own.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common built_corner.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # ROUTED DATABASE AT ONE CORNER
 # The round at SS starts from the router's result, the round at FF from that of SS.
@@ -30,12 +31,42 @@ foreach net [$block getNets] {
   }
 }
 
-# TILE TRUNK
-# Flat timing of the routed top put the tiles' flops about 50 ps after the top's, since
-# the balance on trial global-route parasitics overrated the delay of the top's own
-# tree. The last ECO_TILE_DELAY_TRIM delay buffers ahead of the tile trunk are removed,
-# nearest the trunk first, and their loads join the net before them.
-if {$corner eq "slow" && $::env(ECO_TILE_DELAY_TRIM) > 0} {
+# TILE CLOCK TRIM
+# The balance before routing rated the top's own tree on trial global-route parasitics,
+# which came out slower than the extracted wires. The tiles' flops are therefore brought
+# back to the middle of the top's own flop arrivals, read here on extracted wires at SS.
+# A tile flop is reached at the tile's clock pin plus the clock path of its slow view.
+# Delay buffers ahead of the tile trunk are removed, nearest the trunk first, while each
+# removal brings the group closer, and added when the group is early.
+proc pin_arrival {iterm} {
+  get_property [sta::find_pin [$iterm getName]] arrival_max_rise
+}
+
+if {$corner eq "slow"} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst]} {
+      lappend arrivals [pin_arrival [$inst findITerm CLK]]
+    }
+  }
+  set early [tcl::mathfunc::min {*}$arrivals]
+  set late [tcl::mathfunc::max {*}$arrivals]
+  set target [expr {($early + $late) / 2}]
+
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ffe_tile"} {
+      lappend tile_pins [$inst findITerm clk]
+    }
+  }
+  set tile_sum 0.0
+  foreach iterm $tile_pins {
+    set tile_sum [expr {$tile_sum + [pin_arrival $iterm]}]
+  }
+  set tile_arrival [expr {$tile_sum / [llength $tile_pins] + [tile_latency]}]
+  set excess [expr {$tile_arrival - $target}]
+  puts [format "ECO: top flops %.1f to %.1f ps, tile group %.1f ps, %+.1f ps from the middle"     $early $late $tile_arrival $excess]
+
   set chain {}
   set iterm [[$block findInst tile_clock_trunk_0] findITerm A]
   while {1} {
@@ -51,22 +82,43 @@ if {$corner eq "slow" && $::env(ECO_TILE_DELAY_TRIM) > 0} {
     lappend chain $buffer
     set iterm [$buffer findITerm A]
   }
-  if {[llength $chain] < $::env(ECO_TILE_DELAY_TRIM)} {
-    error "ECO: [llength $chain] delay buffers ahead of the tile trunk, fewer than $::env(ECO_TILE_DELAY_TRIM)"
-  }
-  foreach buffer [lrange $chain 0 [expr {$::env(ECO_TILE_DELAY_TRIM) - 1}]] {
+
+  set tolerance $::env(TOP_CLOCK_TOLERANCE)
+  foreach buffer $chain {
+    set delay [expr {[pin_arrival [$buffer findITerm Y]] - [pin_arrival [$buffer findITerm A]]}]
+    if {$excess <= $tolerance || $delay >= 2 * $excess} {
+      break
+    }
     set input_net [[$buffer findITerm A] getNet]
     set output_net [[$buffer findITerm Y] getNet]
-    puts "ECO: removed [$buffer getName] ([[$buffer getMaster] getName]) ahead of the tile trunk"
     foreach load [$output_net getITerms] {
       if {[$load getInst] ne $buffer} {
         $load disconnect
         $load connect $input_net
       }
     }
+    puts [format "ECO: removed %s (%s, %.1f ps) ahead of the tile trunk"       [$buffer getName] [[$buffer getMaster] getName] $delay]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output_net
+    set excess [expr {$excess - $delay}]
   }
+
+  if {$excess < -$tolerance} {
+    set delay_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_BUFFER)] 0]
+    set count [expr {round(-$excess / $::env(TOP_CLOCK_DELAY_STEP))}]
+    set pin [[$block findInst tile_clock_trunk_0] findITerm A]
+    lassign [$pin getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+      set added [insert_buffer -buffer_cell $delay_cell -net [sta::find_net [[$pin getNet] getName]] \
+        -load_pins [list [sta::find_pin [$pin getName]]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay_eco]
+      set pin [[sta::sta_to_db_inst $added] findITerm A]
+    }
+    puts "ECO: added $count delay buffers ahead of the tile trunk"
+    set excess [expr {$excess + $count * $::env(TOP_CLOCK_DELAY_STEP)}]
+  }
+  puts [format "ECO: tile group expected %+.1f ps from the middle" $excess]
 }
 
 # REPAIR

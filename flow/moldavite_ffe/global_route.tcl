@@ -18,3 +18,16 @@ proc route_and_estimate {} {
 
 route_and_estimate
 balance_clock clock_delay_grt 6 {detailed_placement; route_and_estimate}
+
+# SCAN ENABLE TREE
+# Function mode holds scan_en low, and repair_design skips a constant net, so the
+# enable is repaired here with scan_en free, on the trial global route. Its tree then
+# reaches the routed top already within the slew and capacitance limits. The flow sets
+# its cell list only after this script, so it is set here first.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+route_and_estimate
+report_check_types -max_slew -max_capacitance -violators
