@@ -53,10 +53,21 @@ top-synth-early:
 # Both levels from a clean checkout to GDS, the sign-off runs and the project's own
 # checks. The tile runs first, because the top takes its views and its sign-off report.
 .PHONY: signoff views
-signoff: tile-signoff scan-flush-tile four-state top-route top-checks scan-flush-top
-	signoff run signoff/moldavite_ffe.toml -j 8 --out build/signoff-top-full
+# Each level's full run adds its row to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
+signoff: tile-signoff scan-flush-tile four-state top-route top-checks scan-flush-top views
+	signoff run signoff/moldavite_ffe.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-top-full
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level, in
-# build/ffe_tile/views and build/moldavite_ffe/views.
+# GDS, LEF, Liberty by corner, netlists with and without physical cells, SPEF by
+# corner and SDC by mode of each level, in build/ffe_tile/views and
+# build/moldavite_ffe/views. The LEF's pins are then compared with the netlist's ports.
 views: tile-views top-views
+	python3 scripts/view_ports.py $(TILE_VIEWS)/ffe_tile.lef $(TILE_VIEWS)/ffe_tile.v ffe_tile
+	python3 scripts/view_ports.py $(TOP_VIEWS)/moldavite_ffe.lef $(TOP_VIEWS)/moldavite_ffe.v moldavite_ffe
+
+# The port check fails on a tile LEF that lost one pin.
+.PHONY: views-bad
+views-bad:
+	python3 tests/cases/view_bad_lef.py $(TILE_VIEWS)/ffe_tile.lef build/views_bad/ffe_tile.lef 'eq_data[3]'
+	! python3 scripts/view_ports.py build/views_bad/ffe_tile.lef $(TILE_VIEWS)/ffe_tile.v ffe_tile

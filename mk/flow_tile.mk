@@ -149,4 +149,4 @@ tile-routed-image:
 
 # SIGN-OFF
 tile-signoff: tile-checks
-	signoff run signoff/ffe_tile.toml -j 8 --out build/signoff-tile-full
+	signoff run signoff/ffe_tile.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-tile-full

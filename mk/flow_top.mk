@@ -132,6 +132,23 @@ $(TOP_ECO_STAMP): $(TOP_RESULTS)/5_3_fillcell.odb
 	  RUN_LOG_NAME_STEM=eco_route
 	touch $@
 
+# HAND-OFF VIEWS
+# Written from the final database as the tile's are: SPEF, netlists, abstract and SDC
+# in one session, then the Liberty views in a session for each corner, and the GDS
+# with the tiles merged in.
+TOP_VIEWS := $(TOP_WORK)/views
+
+.PHONY: top-views
+top-views: top-route
+	rm -rf $(TOP_VIEWS)
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics \
+	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_liberty.tcl RUN_LOG_NAME_STEM=view_liberty_$$corner \
+	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/moldavite_ffe.gds
+
 # LAYOUT PICTURE
 # doc/images/moldavite_ffe_placed.png is drawn from the placed DEF that the placed
 # report writes.

@@ -8,10 +8,15 @@ file mkdir $views
 open_built_corner $odb slow
 
 # PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves every corner.
+# The kit has one set of extraction rules, so the SPEF of every corner is the same
+# extraction. It is written once under each corner's name as well, as integrators
+# expect one file a corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$name.spef
+foreach corner {slow typical fast} {
+  file copy -force $views/$name.spef $views/${name}_$corner.spef
+}
 
 # NETLIST, ABSTRACT AND CONSTRAINTS
 # Taps, fill and decap cells have no function and stay out of the netlist.
@@ -31,5 +36,12 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $views/$name.v
+write_verilog $views/${name}_physical.v
 write_abstract_lef -bloat_occupied_layers $views/$name.lef
 write_sdc -digits 3 $views/$name.sdc
+
+# CONSTRAINTS BY MODE
+foreach sdc $::env(FLOW_MODE_SDCS) {
+  read_sdc $sdc
+  write_sdc -digits 3 $views/${name}_[file rootname [file tail $sdc]].sdc
+}
