@@ -634,66 +634,190 @@ and the placer puts each copy beside the pins of its tile.
 Cells
 ~~~~~
 
-The planned tile at 9 taps, from the widths above, assuming three cells a full adder,
-two a half adder and two a Booth select bit:
+The counts below are the synthesized netlists of the frozen RTL (``40244ea``), as Yosys
+counts them after ABC with the flow's settings (synthesis of ``40244ea``,
+``moldavite_ffe-synth-1``, which repeats the tile's count of ``ffe_tile-synth-1``
+exactly). Only standard cells are counted. The top's count leaves out the tiles and the
+SRAMs, and neither level yet has the buffers, clock tree and hold repair that placement
+and routing add. Each module's flops are its ``DFF`` cells, before the scan swap.
+
+.. list-table:: Tile at 9 taps
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+     - Flops
+     - Contents
+   * - ``ffe_pp_select``
+     - 288
+     - 10,944
+     - 0
+     - 36 Booth rows of 9 bits for each of 8 outputs
+   * - ``ffe_compressor_tree``
+     - 8
+     - 10,952
+     - 832
+     - 4:2 levels and the T1 register, 104 bits an output
+   * - ``ffe_prefix_adder``
+     - 8
+     - 688
+     - 0
+     - Kogge-Stone adder
+   * - ``ffe_tile``, own cells
+     - 1
+     - 167
+     - 81
+     - T2 outputs (80 bits) and the stage valid
+   * - ``ffe_clock_gate``
+     - 16
+     - 16
+     - 0
+     - T1 and T2 gates
+   * - Total
+     -
+     - 22,767
+     - 913
+     - 2,751.4 um2
+
+Of the tile's cells, 3,234 are buffers that ABC put on the digit and row fanout (2,880
+in the row selects). The floorplan removes them before it sizes the core, which leaves
+19,525 cells (``ffe_tile-synth-1``), and placement buffers those nets again by distance.
+
+.. list-table:: Top, own cells
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+     - Flops
+     - Contents
+   * - ``ffe_slicer``
+     - 64
+     - 13,812
+     - 0
+     - seven signed 10-bit compares, Gray code and error select
+   * - ``ffe_multiples``
+     - 1
+     - 4,752
+     - 1,848
+     - history (56), -x of 72 samples, eight copies of 16 samples of x and -x (1,792,
+       since -x and x share their lowest bit)
+   * - ``ffe_capture``
+     - 1
+     - 2,847
+     - 422
+     - sample delay through stages 2 to 5 (256), read word (128), counters and markers
+   * - ``ffe_coeff``
+     - 1
+     - 2,453
+     - 1,006
+     - Booth recode, eight digit-select copies (864), staged and active values (140),
+       commit marker
+   * - ``ffe_capture_ram``
+     - 5
+     - 1,390
+     - 690
+     - SRAM input registers, 138 bits each
+   * - ``ffe_regs``
+     - 1
+     - 1,135
+     - 318
+     - control port, shadow set (142), ``CAPTURE_DATA`` (128)
+   * - ``ffe_ingress``
+     - 1
+     - 899
+     - 449
+     - ``in`` register
+   * - ``moldavite_ffe``, own cells
+     - 1
+     - 413
+     - 198
+     - ``dec`` registers (192), stage valids, core-reset flag
+   * - ``ffe_egress``
+     - 1
+     - 387
+     - 193
+     - ``out`` register
+   * - ``ffe_clock_gate``
+     - 57
+     - 57
+     - 0
+     -
+   * - ``ffe_handshake``
+     - 4
+     - 44
+     - 8
+     -
+   * - ``ffe_sync``
+     - 11
+     - 44
+     - 22
+     -
+   * - ``ffe_reset_sync``
+     - 2
+     - 12
+     - 4
+     -
+   * - Total
+     -
+     - 28,245
+     - 5,158
+     - 3,676.1 um2
+
+Synthesis gave 36% more cells than the planned tile (16,700) and 41% more than the
+planned top (20,000). The register bits were planned close to what synthesis kept, but
+the cells for each bit of logic were not.
+
+- Slicers, 13,812 against 5,800. The slicing rule compares every output with three
+  thresholds and four levels at once, so the top holds 7 × 64 = 448 signed 10-bit
+  compares. Each maps to about 30 cells (216 a slicer with the Gray code and the level
+  select), where the plan allowed about 13. The count follows from the rule and does not
+  depend on the tap count.
+- Flop cells at the top. ``DFFHQx4`` is the library's only rising-edge flop with a true
+  output, and the flow bars it, so every flop is a ``DFFHQNx1`` with an inverter on its
+  output. Outside the slicers the top has 5,360 inverters for its 5,158 flops, and the
+  plan counted none.
+- Booth row selects, 10,944 against 5,200. A row takes 38 cells, three a bit for the
+  choice among x, 2x, -x and -2x, plus an inverter and ten ``BUFx2`` on the digit
+  fanout. The plan allowed two cells a bit and no buffers.
+- Compressor trees, 10,120 cells of logic against 7,200. The full adders came out near the
+  plan (265 an output, each a ``MAJx2`` and two XNOR cells, against 292). The plan did
+  not count the other 470 cells an output: about 300 AND, OR and AO cells, 76 XOR
+  cells beyond the full adders' own, 52 inverters and 44 buffers.
+- Prefix adders, 688 against 1,400. Only bits 17 to 8 leave the tile, so bits 7 to 0
+  reduce to the carry into bit 8.
+- Tile input buffers, planned at 1,400 with the clock gates. Synthesis adds none, and
+  placement buffers the inputs by distance (the routed tile holds 21,616 cells,
+  ``ffe_tile-route-2``).
+- Hold buffers at the SRAM pins, planned at 3,450 in the top. They are not synthesis
+  cells. The routed top holds 8,626 repair buffers of every kind (``moldavite_ffe-route-1``).
+
+With these rates the plan would have estimated the sizes below. They match the
+measurement by construction, and they are kept so that a change of tap count or of the
+slicing rule can be sized from them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Level
      - Basis
-     - Planned cells
-   * - T1 and T2 registers
-     - 8 × (180 + 10) and the valid
-     - 1,520
-   * - Booth select
-     - 8 outputs × 36 rows × 9 bits
-     - 5,200
-   * - Compressor trees
-     - 8 × (292 full adders, 13 half adders)
-     - 7,200
-   * - Prefix adders
-     - 8 × 18 bits
-     - 1,400
-   * - Input buffers and clock gates
-     - 349 inputs, 16 gates
-     - 1,400
-   * - Total
-     -
-     - 16,700
+     - Corrected plan
+     - Measured
+   * - Tile
+     - 288 rows × 38, 8 trees × 1,265, 913 flops, 8 adders × 86, 102 gates and
+       inverters at T2
+     - 22,800
+     - 22,767
+   * - Top
+     - 448 compares × 30 and 64 × 6 for the Gray code, 5,158 flops × 2,
+       72 negations × 13, about 3,000 for the control port, capture control, clock gates
+       and buffers
+     - 28,100
+     - 28,245
 
-The requirement estimates 24,000 cells for the tile, and the floorplan is sized for
-that until the first synthesis. The top's own cells, from the plan's widths:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Basis
-     - Planned cells
-   * - Flops
-     - ``in`` 449, multiple copies 1,920, digit-select copies 864, shadow, staged and
-       slicer values 282, ``dec`` and ``out`` 386, capture sample delay and read word 384
-     - 4,300
-   * - Capture write registers
-     - 5 × 128
-     - 640
-   * - Hold buffers at the SRAM pins
-     - plan estimate
-     - 3,450
-   * - Slicers
-     - 64 × seven 10-bit compares and select
-     - 5,800
-   * - Negation
-     - -x for the word and the history, 72 samples
-     - 640
-   * - Control port, handshakes, capture control, clock gates, buffering
-     - remainder
-     - 5,000
-   * - Total
-     -
-     - 20,000
-
-The requirement estimates 15,000 cells for the top. The locked ceilings in
-``signoff/*.limits.toml`` are 48,000 for the tile and 30,000 for the top. These tables
-are replaced by the figures of the first synthesis, recorded in ``runs/``.
+The requirement estimates 24,000 cells for the tile and 15,000 for the top. The tile
+lies 1,233 below its estimate (``ffe_tile-taps-1`` chose 9 taps on that count). The top
+is 88% over its estimate, and its slicers alone hold 13,812 cells. It stays 1,755 cells
+under its locked ceiling of 30,000 (``signoff/moldavite_ffe.limits.toml``), and the tile
+is far under its ceiling of 48,000.

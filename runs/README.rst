@@ -161,3 +161,12 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      -
      -
+   * - ``moldavite_ffe-synth-1``
+     - top and tile
+     - synthesis of ``40244ea``, cells by unit
+     -
+     -
+     -
+     -
+     -
+     - 3,676 top, 2,751 tile (28,245 and 22,767 cells)
