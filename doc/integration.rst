@@ -7,6 +7,31 @@ macros and needs nothing else from the chip but its clocks, resets, supplies and
 neighbors at its ports. The lane's behavior at its ports and registers is given in
 :doc:`interface`, and its construction in :doc:`spec`.
 
+Outline
+-------
+
+The block is a 2:1 rectangle of 201.744 by 403.488 um (81,401 um2), taller than wide,
+with its origin at the lower left corner. The outline is fixed at floorplan and is the
+same in every top run since ``moldavite_ffe-place-trial``. The figures below are from the
+LEF of the hand-off views of ``moldavite_ffe-route-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 201.744 x 403.488 um
+   * - Signal pins
+     - 779: 449 west, 193 east, 137 south
+   * - Supply pins
+     - ``VDD`` and ``VSS``, on the M9 straps
+   * - Signal layers
+     - M1 to M7
+   * - Inside
+     - eight ``ffe_tile`` of 68.85 um square in two columns, five ``fakeram_256x128``
+       in the south band
+
 Hand-off views
 --------------
 
@@ -73,6 +98,55 @@ The latest clock arrival at any flop, tile flops included, is at most 595 ps aft
 neighbors balance their own clock trees to this insertion. The figure measured on flat
 timing of the routed block is recorded in ``runs/``.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The flat clock check times both routed netlists together with their extracted
+parasitics, at SS with the 5% late derate. On the routed top of ``moldavite_ffe-eco-1``
+(``moldavite_ffe-checks-1``) the clock arrives after the ``clk`` pin at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - Top flops (4,820)
+     - 413.8
+     - 464.5
+     - 496.7
+   * - Tile flops (7,304)
+     - 463.5
+     - 477.2
+     - 498.7
+   * - SRAMs (5)
+     - 468.6
+     - 472.8
+     - 478.5
+   * - All 12,124
+     - 413.8
+     -
+     - 498.7
+
+The skew over all of them is 84.9 ps. The earliest pin is
+``u_egress/out_err_sign[20]`` and the latest a T1 valid flop in ``u_tile_2``. Inside a
+tile the latest flop is 203.7 ps after the tile's clock pin at SS (``ffe_tile-route-2``).
+
+No insertion has been measured at FF yet. The flow's clock tree is balanced at SS, and
+the FF figures will come with the flat clock check of the next routed top.
+
+Latency
+-------
+
+A word that enters on ``adc_data`` with ``adc_valid`` in cycle c leaves on
+``dec_symbols`` and ``dec_err_sign`` with ``dec_valid`` in cycle c+6, for every word and
+every symbol. The latency does not depend on the configuration, and the block never
+stalls, so a bubble on ``adc_valid`` leaves as a bubble on ``dec_valid`` six
+cycles later. The testbench's ``workload`` run measured 6 cycles and 64 symbols a cycle
+(``runs/signoff.csv``, sign-off of ``ffe_tile-route-2``). The clock-recovery loop sees
+these 6 cycles, against the 10 that the requirement allows.
+
 Port timing
 -----------
 
@@ -121,6 +195,40 @@ the scan pins are on the south edge, with ``clk`` below the middle of the block.
 pin layers are given in :doc:`spec`. The ADC deserializer abuts the west edge, and the
 clock-recovery and FEC neighbor takes the east edge.
 
+Pin order
+~~~~~~~~~
+
+The order along each edge, from the LEF of the hand-off views of
+``moldavite_ffe-route-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Span
+     - Layers
+   * - West
+     - ``adc_data[0]`` at the north end to ``adc_data[447]``, about every 0.67 um, in
+       four groups of 16 samples (112 bits), one for each tile row, with ``adc_valid``
+       between the second and third at y = 246.972 um
+     - y = 91.6 to 402.3 um
+     - M4 and M6 in turn
+   * - East
+     - for each symbol i from 0 at the north end: ``dec_symbols[2i]``,
+       ``dec_symbols[2i+1]``, ``dec_err_sign[i]``, about every 1.54 um, in four groups
+       of 16 symbols, one for each tile row, with ``dec_valid`` between the second and
+       third at y = 246.972 um
+     - y = 92.8 to 401.1 um
+     - M4 and M6 in turn
+   * - South, west to east
+     - ``scan_out[n]`` and ``scan_in[n]`` for n from 23 down to 0, ``scan_en``,
+       ``scan_mode``, ``rst_n``, ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``, each
+       bus from bit 0
+     - x = 81.3 to 133.5 um, ``clk`` at x = 100.86 um
+     - M5 and M7 in turn
+
 Power
 -----
 
@@ -135,6 +243,84 @@ The drop was analysed with the block fed from bumps over its M9 straps, 40 for e
 strap at x = 10.28 um, in rows 50 um apart from y = 25 um. VSS bumps stand over the VSS
 strap 3.2 um west of each VDD column, in rows halfway between the VDD rows. Each bump is
 a 16 um pad. The chip's bump map must feed the block at least this densely on each rail.
+
+Power by mode
+~~~~~~~~~~~~~
+
+Both figures are the total power that sign-off's IR analysis reports, computed at TT
+with the switching activity of the testbench's ``workload`` run, in which ``adc_valid``
+is high in 425 cycles of 512.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Scope
+     - Power
+     - Run
+   * - Function
+     - one tile
+     - 9.95 mW
+     - ``ffe_tile-route-2``
+   * - Function
+     - whole block
+     - 140 mW
+     - sign-off of ``moldavite_ffe-eco-1``
+   * - Shift
+     - whole block
+     - not measured
+     -
+
+IR drop
+~~~~~~~
+
+With the bump plan above, the static drop is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Top grid
+     - 2.5%
+     - 2.24%
+     - 2.35%
+     - ``moldavite_ffe-eco-1``
+   * - Inside a tile
+     - 0.5%
+     - 0.247%
+     - 0.22%
+     - ``ffe_tile-route-2``
+   * - Sum
+     - 3%
+     - 2.49%
+     - 2.57%
+     -
+
+The top's analysis takes 5 mW for each SRAM, as the requirement sets. With VSS fed by 32
+bumps instead of 40 the top's VSS drop was 2.52% (``moldavite_ffe-route-1``).
+
+SRAM views
+----------
+
+The five capture SRAMs are the kit's ``fakeram_256x128``, which has a LEF and one
+Liberty view at typical, and no layout or netlist.
+
+- Timing at SS and FF uses the typical view, with the SRAM's own delays derated by 10%
+  each way (``constraints/moldavite_ffe/func.sdc``). SRAM paths at SS and FF are
+  therefore estimates.
+- The GDS holds an empty cell of the LEF size for each SRAM. DRC and LVS treat them as
+  black boxes by their LEF pins, so neither covers the inside of an SRAM.
+- IR analysis takes 5 mW for each SRAM, which the requirement sets, so the drop near the
+  SRAMs is an estimate.
+- Simulation uses the project's overwrite model (``tb/models/fakeram_256x128.v``), not
+  the kit's model.
+
+The chip team must check the SRAM paths, power and layout again once the real memory
+views are in.
 
 Scan
 ----
@@ -162,6 +348,48 @@ every chain.
 
 With ``scan_mode`` high both resets are held released inside and the synchronizer flops
 are out of the chains. With ``scan_en`` high every clock gate is open.
+
+Chain lengths
+~~~~~~~~~~~~~
+
+The lengths as the flow's stitching step reports them (``FLW-9104``), for the tile in
+its own flow and for the top in the placement of ``moldavite_ffe-route-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Clock
+     - Run
+   * - 0, 2, 4 to 14
+     - 456
+     - ``clk``
+     - ``ffe_tile-route-2``
+   * - 1, 3, 5 to 15
+     - 457
+     - ``clk``
+     - ``ffe_tile-route-2``
+   * - 16
+     - 688
+     - ``clk``
+     - ``moldavite_ffe-route-1``
+   * - 17 to 22
+     - 687
+     - ``clk``
+     - ``moldavite_ffe-route-1``
+   * - 23
+     - 322
+     - ``cfg_clk``
+     - ``moldavite_ffe-route-1``
+
+The longest chain shifts in 6.88 us at 100 MHz. The 26 synchronizer flops are on no
+chain. The flush of all 24 chains passed with these lengths on the routed top of
+``moldavite_ffe-eco-1`` (``moldavite_ffe-scan-1``).
+
+The flow as it stands ends each tile chain on a top flop beside its ``scan_out`` pin,
+so from the next top run chains 0 to 15 are one flop longer and chains 16 to 22 hold 16
+flops fewer between them. The flow's log of that run gives the new lengths.
 
 Firmware sequences
 ------------------
@@ -214,3 +442,20 @@ After a control reset:
 
 At power-up both sequences apply. The shadow set is undefined until firmware writes
 it, and ``CORE_RESET_FLAG`` is set by the first core reset.
+
+Open items
+----------
+
+The block is not signed off. ``signoff/pending`` lists every open item with its figure.
+For integration these matter most:
+
+- The tile's full sign-off is OPEN on its control mutants (``ffe_tile-route-2``). The
+  top's last full run gave SIGNOFF FAIL (``moldavite_ffe-route-1``), and the repaired top
+  of ``moldavite_ffe-eco-1`` misses setup and slew on barred delay cells, with DRC not
+  finished. Its successor ECO has no results yet.
+- Clock insertion at FF and the mean arrival at the port registers alone, from which the
+  port delays count, have not been measured.
+- Power in shift mode has not been measured, and the block's power has no split between
+  tiles, SRAMs and top cells in a run record.
+- The scan chain lengths change with the next top run, as given above.
+- Every figure that involves the SRAMs rests on their typical-only, black-box views.
