@@ -25,7 +25,7 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      -
      -
-     - 2,751 (cells)
+     - 22,767 (cells)
    * - ``ffe_tile-taps-1``
      - tile
      - synthesis at 7 to 11 taps
