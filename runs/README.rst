@@ -34,7 +34,7 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      -
      -
-     - 2,171 to 3,355 (cells)
+     - 17,815 to 27,703 (cells)
    * - ``ffe_tile-ci-1``
      - tile
      - global placement and CI checks
