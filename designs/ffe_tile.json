@@ -22,23 +22,9 @@
     "sync": true
   },
   "bench": {
-    "top": "moldavite_ffe_tb",
-    "instance": "dut.u_tile_0",
+    "top": "ffe_tile_tb",
     "files": [
-      "rtl/ffe_sync.sv",
-      "rtl/ffe_reset_sync.sv",
-      "rtl/ffe_handshake.sv",
-      "rtl/ffe_ingress.sv",
-      "rtl/ffe_multiples.sv",
-      "rtl/ffe_coeff.sv",
-      "rtl/ffe_slicer.sv",
-      "rtl/ffe_egress.sv",
-      "rtl/ffe_capture_ram.sv",
-      "rtl/ffe_capture.sv",
-      "rtl/ffe_regs.sv",
-      "rtl/moldavite_ffe.sv",
-      "tb/models/fakeram_256x128.v",
-      "tb/moldavite_ffe_tb.sv"
+      "tb/ffe_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -46,16 +32,14 @@
     "plusargs": [
       "+test=workload",
       "+test=bubbles",
-      "+test=commit",
-      "+test=core_reset",
-      "+test=reset_commit",
-      "+test=reset_capture",
-      "+test=capture",
+      "+test=bubbles +seed=2",
+      "+test=digits",
       "+test=extremes",
-      "+test=bubbles +seed=2 +cfg_phase_ns=2.83 +cfg_period_ns=5.03",
-      "+test=core_reset +seed=3 +cfg_phase_ns=4.46",
-      "+test=reset_commit +seed=4 +cfg_phase_ns=3.91 +cfg_period_ns=4.97",
-      "+test=reset_capture +seed=5 +cfg_phase_ns=0.62 +cfg_period_ns=5.03"
+      "+test=reset",
+      "+test=reset_random +seed=3",
+      "+test=reset_random +seed=4",
+      "+test=mixed +seed=5",
+      "+test=mixed +seed=6"
     ],
     "timescale": "1ns/1ps"
   },
