@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, by reading it against the requirements
 only, with each fault shown by a concrete failing case. Rows DR-1 to DR-11 are the
 result of that review. Rows DR-12 to DR-15 were found afterwards by working further
-cases through the plan. Every row held for the plan and is fixed in the design as
+cases through the plan. Rows DR-16 to DR-19 come from the review of the first routed
+top and the first full sign-off runs (``moldavite_ffe-route-1``, ``moldavite_ffe-eco-1``). Every row held for the plan and is fixed in the design as
 described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
 ``+test=`` plusargs of ``tb/moldavite_ffe_tb.sv``, and model tests to
 ``model/test_ffe_model.py`` (``make model``).
@@ -144,3 +145,43 @@ described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
      - The synchronized reset is ORed into the enable of every gated register that has
        a synchronous reset.
      - Bench run ``core_reset``. Model ``test_history_cleared_while_paused``.
+   * - DR-16
+     - A core reset sampled on the edge at which a word enters T1. The T1 registers take
+       the word, since their gate follows ``mul_valid``, while ``t1_valid`` is cleared,
+       so T2 must keep its previous word. With ``t1_valid`` held at 1, T2 loads the new
+       word and ``eq_data`` changes in a cycle in which no word reaches T2. The top
+       bench cannot see it, because the top loads ``eq_data`` only on a valid word.
+     - medium
+     - No design change. The tile has its own bench at its ports
+       (``tb/ffe_tile_tb.sv``), which checks ``eq_data`` against its model in every
+       cycle, hold cycles included.
+     - Tile bench run ``reset`` and both ``reset_random`` runs. Sign-off's control
+       mutants of the tile, 9 of 9 caught (``ffe_tile-bench-1``).
+   * - DR-17
+     - Function mode holds ``scan_en`` low, and ``repair_design`` skips a constant net,
+       so the scan enable tree reached the routed top unrepaired: 122 SE pins at up to
+       793 ps against 320 ps.
+     - high
+     - The enable is repaired at global route with ``scan_en`` free and the flow's
+       cell list (``flow/moldavite_ffe/global_route.tcl``).
+     - Sign-off's electrical check of the routed top (``moldavite_ffe-route-2``).
+   * - DR-18
+     - The chains of the north tiles ended about 400 um from their scan-out ports on the
+       south edge, which left too little of the ports' half period for the wire
+       (``scan_out[10]`` -15.9 ps at SS).
+     - medium
+     - Each tile chain ends on the top flop nearest its scan-out port
+       (``SCAN_TAIL_PORTS``, ``flow/common/scan_stitch.tcl``), so the long wire is a
+       flop-to-flop path.
+     - Sign-off's output setup at SS and ``make scan-flush-top``
+       (``moldavite_ffe-route-2``).
+   * - DR-19
+     - The top's tree, balanced on trial global-route parasitics, routed about 70 ps
+       faster than estimated, while the tiles' latency sits mostly inside their views.
+       Flat skew over every core flop was 133.9 ps. The first ECO removed a fixed count
+       of delay buffers found by name.
+     - high
+     - The ECO reads the top's flop arrivals and the tiles' group on extracted wires at
+       SS and trims the tile trunk to the middle of the top's range
+       (``flow/moldavite_ffe/eco.tcl``).
+     - ``make top-checks``, flat clock over both netlists (``moldavite_ffe-route-2``).

@@ -591,6 +591,29 @@ Tile port delays count from the mean clock arrival at the tile's flops.
      - as at the top
      -
 
+The tile's buses are packed as below, with index 0 in the lowest bits. Tile sample s
+is sample 8t + s - 8 of the word for tile t, where a negative index counts back into
+the previous word, so samples 0 to 7 are the history of the tile's first output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Field
+     - Bits
+   * - ``mul_pos``
+     - sample s, x as 7-bit two's complement
+     - 7s + 6 to 7s, s = 0 to 15
+   * - ``mul_neg``
+     - sample s, -x as 8-bit two's complement
+     - 8s + 7 to 8s, s = 0 to 15
+   * - ``dig_sel``
+     - digit j of tap k, code {negative, two, one}
+     - 3(4k + j) + 2 to 3(4k + j)
+   * - ``eq_data``
+     - output i, which reads samples i + 8 - k for taps k = 0 to 8
+     - 10i + 9 to 10i, i = 0 to 7
+
 The input delay covers the ``mul`` and digit-select registers' clock to output and the
 spine wiring. The minimum of 20 ps is a register next to the pin. The output delay
 covers the spine wiring, the slicer and the setup of ``dec``.
