@@ -34,7 +34,8 @@ foreach net [$block getNets] {
 # TILE CLOCK TRIM
 # The balance before routing rated the top's own tree on trial global-route parasitics,
 # which came out slower than the extracted wires. The tiles' flops are therefore brought
-# back to the middle of the top's own flop arrivals, read here on extracted wires at SS.
+# back to the middle of the arrivals at the top's own flops of clk, read here on
+# extracted wires at SS.
 # A tile flop is reached at the tile's clock pin plus the clock path of its slow view.
 # Delay buffers ahead of the tile trunk are removed, nearest the trunk first, while each
 # removal brings the group closer, and added when the group is early.
@@ -44,9 +45,9 @@ proc pin_arrival {iterm} {
 
 if {$corner eq "slow"} {
   set arrivals {}
-  foreach inst [$block getInsts] {
-    if {[is_flop $inst]} {
-      lappend arrivals [pin_arrival [$inst findITerm CLK]]
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[is_flop [sta::sta_to_db_inst [$pin instance]]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
   set early [tcl::mathfunc::min {*}$arrivals]
