@@ -89,6 +89,15 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 0
      - 0
      - 4,740 (die)
+   * - ``ffe_tile-bench-1``
+     - tile
+     - routed, sign-off PASS with the tile's own bench
+     - +84.7 (sign-off +88.3)
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 4,740 (die)
    * - ``moldavite_ffe-floorplan``
      - top
      - floorplan bring-up on stand-in views
