@@ -11,14 +11,50 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: ci lock design-check bench-check mutants-check top-synth-early
 
 # CI
-# Each step stops the run on a failure. The closing line counts the steps.
-CI_STEPS := lock model tile-test four-state mutants-check tile-ci scan-flush-ci top-synth-early
+# The steps run side by side, and each writes its log to build/ci, which is printed in
+# full when the step fails. A failed step stops only the steps that need its results.
+# The closing line counts the steps, with those not run among the failed. The thread
+# counts keep the steps together within about 12 of the CI machine's 15 cores: 4 for
+# the tile flow, 6 for the mutants, 2 for the tile's early run, 1 for each trial view
+# and 6 for the top's early run, which comes last. Global placement of the tile gives
+# the same database on 4 threads as on 8.
+CI_STEPS    := lock model tile-test four-state mutants-check tile-ci scan-flush-ci top-synth-early
+CI_LOGS     := build/ci
+CI_SETTINGS := TILE_CORES=4 MUTANT_JOBS=6 TILE_EARLY_JOBS=2 TRIAL_VIEW_CORES=1 TOP_EARLY_JOBS=6
+
 ci:
-	@passed=0; for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "$$passed passed, 1 failed"; exit 1; }; \
-	  passed=$$((passed + 1)); \
-	done; echo "$$passed passed, 0 failed"
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_STEPS:%=ci-%); \
+	  status=$$?; \
+	  passed=$$(ls $(CI_LOGS) | sed -n 's/\.passed$$//p' | xargs); \
+	  failed=$$(ls $(CI_LOGS) | sed -n 's/\.failed$$//p' | xargs); \
+	  skipped=$$(for step in $(CI_STEPS); do \
+	    test -e $(CI_LOGS)/$$step.passed -o -e $(CI_LOGS)/$$step.failed || echo $$step; done | xargs); \
+	  test -z "$$failed" || echo "Failed: $$failed"; \
+	  test -z "$$skipped" || echo "Not run: $$skipped"; \
+	  echo "$$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed $$skipped") failed"; \
+	  test $$status -eq 0 -a -z "$$failed$$skipped"
+
+# CI_RUN makes a target into the log of a step. tile-ci runs in two parts, so that the
+# steps that read the tile's global placement need not wait for its checks.
+CI_RUN = start=$$(date +%s); echo "=== $(1): $(2) started"; \
+  if $(MAKE) --no-print-directory -j1 -S $(2) $(CI_SETTINGS) >> $(CI_LOGS)/$(1).log 2>&1; then \
+    echo "=== $(1): $(2) passed in $$(( $$(date +%s) - start )) s"; \
+  else \
+    echo "=== $(1): $(2) FAILED after $$(( $$(date +%s) - start )) s, $(CI_LOGS)/$(1).log follows"; \
+    cat $(CI_LOGS)/$(1).log; echo "=== end of $(1)"; touch $(CI_LOGS)/$(1).failed; exit 1; \
+  fi
+
+.PHONY: $(CI_STEPS:%=ci-%) ci-tile-gp
+$(CI_STEPS:%=ci-%): ci-%:
+	@$(call CI_RUN,$*,$(if $(filter tile-ci,$*),tile-gp-checks,$*))
+	@touch $(CI_LOGS)/$*.passed
+
+ci-tile-gp:
+	@$(call CI_RUN,tile-ci,tile-gp)
+
+ci-tile-ci ci-scan-flush-ci ci-top-synth-early: ci-tile-gp
 
 lock:
 	signoff lock
@@ -31,9 +67,15 @@ bench-check:
 	signoff run signoff/moldavite_ffe.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
 	signoff run signoff/ffe_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tile-bench
 
+# A sign-off run takes every core unless its JOBS variable is set.
+MUTANT_JOBS    ?=
+TOP_EARLY_JOBS ?=
+
 mutants-check:
-	signoff run signoff/moldavite_ffe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top-mutants
-	signoff run signoff/ffe_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/tile-mutants
+	signoff run signoff/moldavite_ffe.toml --only lock,design,bench,coverage,mutants $(addprefix -j ,$(MUTANT_JOBS)) \
+	  --out $(SIGNOFF_OUT)/top-mutants
+	signoff run signoff/ffe_tile.toml --only lock,design,bench,coverage,mutants $(addprefix -j ,$(MUTANT_JOBS)) \
+	  --out $(SIGNOFF_OUT)/tile-mutants
 
 # The chains are stitched after the first global placement, so CI flushes them there.
 .PHONY: scan-flush-ci
@@ -44,10 +86,11 @@ scan-flush-ci:
 # tile views written from the tile's global placement.
 CI_TILE_VIEWS := $(CURDIR)/build/ci_tile_views
 top-synth-early:
-	$(MAKE) --no-print-directory top-trial-views TRIAL_TILE_ODB=$(TILE_RESULTS)/3_3_place_gp.odb TRIAL_TILE_VIEWS=$(CI_TILE_VIEWS)
+	$(MAKE) --no-print-directory -j $(words $(TRIAL_CORNERS)) top-trial-views \
+	  TRIAL_TILE_ODB=$(TILE_RESULTS)/3_3_place_gp.odb TRIAL_TILE_VIEWS=$(CI_TILE_VIEWS)
 	$(MAKE) --no-print-directory top-synth TILE_VIEWS=$(CI_TILE_VIEWS)
 	signoff run signoff/moldavite_ffe.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=build/ci_tile_views \
-	  --out build/signoff-early-top-synth
+	  $(addprefix -j ,$(TOP_EARLY_JOBS)) --out build/signoff-early-top-synth
 
 # FULL BUILD AND SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off runs and the project's own

@@ -5,9 +5,10 @@
 TILE_WORK     := $(CURDIR)/build/ffe_tile
 TILE_RESULTS  := $(TILE_WORK)/results/asap7/ffe_tile/base
 TILE_REPORTS  := $(TILE_WORK)/reports/asap7/ffe_tile/base
+TILE_CORES    ?= 8
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 TILE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/ffe_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=8 \
+  DESIGN_CONFIG=$(CURDIR)/flow/ffe_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RUN       = $(TILE_ORFS) run
 
@@ -31,7 +32,7 @@ TILE_ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_A
   GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
 TILE_FINISH_SETTINGS = FILL_CONFIG PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
-.PHONY: tile-stamps tile-synth tile-ci tile-early tile-place tile-image tile-cts tile-grt tile-route \
+.PHONY: tile-stamps tile-synth tile-gp tile-ci tile-gp-checks tile-early tile-place tile-image tile-cts tile-grt tile-route \
   tile-views tile-checks tile-routed-image tile-signoff
 
 tile-stamps:
@@ -54,14 +55,22 @@ tile-synth: tile-stamps
 # The placement hook fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an open supply pin. The floorplan check and the early
 # sign-off run follow on the placed database.
-tile-ci: tile-synth
+tile-gp: tile-synth
 	$(TILE_ORFS) 3_3_place_gp
+
+tile-ci: tile-gp
+	$(MAKE) --no-print-directory tile-gp-checks
+
+tile-gp-checks:
 	$(TILE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_gp \
 	  CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory tile-early
 
+TILE_EARLY_JOBS ?=
+
 tile-early:
-	signoff run signoff/ffe_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff-early-tile
+	signoff run signoff/ffe_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb $(addprefix -j ,$(TILE_EARLY_JOBS)) \
+	  --out build/signoff-early-tile
 
 # PLACEMENT AND PLACED TIMING AT THE SLOW CORNER
 tile-place: tile-synth

@@ -165,17 +165,20 @@ top-picture:
 # TRIAL TILE VIEWS
 # Before the tile is routed, the top can be placed on views written from the placed
 # tile, one corner a session: make top-trial-views, then make top-place
-# TILE_VIEWS=$(TRIAL_TILE_VIEWS), with the path written out in full.
+# TILE_VIEWS=$(TRIAL_TILE_VIEWS), with the path written out in full. The corners are
+# independent, so make -j 3 writes them side by side.
 TRIAL_TILE_ODB   ?= $(CURDIR)/build/ffe_tile/results/asap7/ffe_tile/base/3_place.odb
 TRIAL_TILE_VIEWS := $(TOP_WORK)/trial_tile_views
+TRIAL_CORNERS    := slow typical fast
+TRIAL_VIEW_CORES ?= $(TOP_CORES)
 
-.PHONY: top-trial-views
-top-trial-views:
-	for corner in slow typical fast; do \
-	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/trial_tile_views.tcl RUN_LOG_NAME_STEM=trial_tile_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_TILE_ODB=$(TRIAL_TILE_ODB) VIEW_TILE_SDC=$(CURDIR)/constraints/ffe_tile/func.sdc \
-	    VIEW_DIR=$(TRIAL_TILE_VIEWS) || exit 1; \
-	done
+.PHONY: top-trial-views $(TRIAL_CORNERS:%=top-trial-view-%)
+top-trial-views: $(TRIAL_CORNERS:%=top-trial-view-%)
+
+$(TRIAL_CORNERS:%=top-trial-view-%): top-trial-view-%:
+	$(TOP_RUN) NUM_CORES=$(TRIAL_VIEW_CORES) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/trial_tile_views.tcl \
+	  RUN_LOG_NAME_STEM=trial_tile_views_$* VIEW_CORNER=$* VIEW_TILE_ODB=$(TRIAL_TILE_ODB) \
+	  VIEW_TILE_SDC=$(CURDIR)/constraints/ffe_tile/func.sdc VIEW_DIR=$(TRIAL_TILE_VIEWS)
 
 # CHECKS OF THE ROUTED TOP
 # Flat timing and clock over both routed netlists, each tile copy with its own
