@@ -153,7 +153,10 @@ if {[info exists ::env(SCAN_TAIL_PORTS)]} {
     set tail [lindex $best 0]
     set candidates [lsearch -all -inline -not -exact $candidates $tail]
 
+    # The block's net keeps no port's name, or the netlist would join it to the port
     $out_term disconnect
+    regsub -all {[^A-Za-z0-9_]} "[[$driver getInst] getName]_[[$driver getMTerm] getName]" _ block_net
+    $net rename $block_net
     [$tail findITerm SI] connect $net
     set output [$tail findITerm QN]
     set tail_net [$output getNet]
