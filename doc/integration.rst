@@ -133,8 +133,11 @@ The skew over all of them is 84.9 ps. The earliest pin is
 ``u_egress/out_err_sign[20]`` and the latest a T1 valid flop in ``u_tile_2``. Inside a
 tile the latest flop is 203.7 ps after the tile's clock pin at SS (``ffe_tile-route-2``).
 
-No insertion has been measured at FF yet. The flow's clock tree is balanced at SS, and
-the FF figures will come with the flat clock check of the next routed top.
+These figures are of ``moldavite_ffe-eco-1``. On the rebuilt top of
+``moldavite_ffe-route-2`` the ECO read the top's ``clk`` flops at 440.5 to 505.3 ps on
+extracted wires at SS and trimmed the tile trunk by one delay buffer (28.7 ps), which
+brings the tiles' group to 2.1 ps from the middle of that range. The flat check has not
+yet run on that database, and no insertion has been measured at FF.
 
 Latency
 -------
@@ -259,9 +262,9 @@ is high in 425 cycles of 512.
      - Power
      - Run
    * - Function
-     - one tile
-     - 9.95 mW
-     - ``ffe_tile-route-2``
+     - one tile, at the tile bench's workload
+     - 10.94 mW
+     - ``ffe_tile-bench-1``
    * - Function
      - whole block
      - 140 mW
@@ -352,8 +355,10 @@ are out of the chains. With ``scan_en`` high every clock gate is open.
 Chain lengths
 ~~~~~~~~~~~~~
 
-The lengths as the flow's stitching step reports them (``FLW-9104``), for the tile in
-its own flow and for the top in the placement of ``moldavite_ffe-route-1``:
+The lengths as the flow's stitching step reports them (``FLW-9104``, ``FLW-9105``), for
+the tile in its own flow and for the top in the placement of ``moldavite_ffe-route-2``.
+Each tile chain ends on one top ``clk`` flop of the read holding register beside its
+``scan_out`` pin, so the top's chains 0 to 15 are one flop longer than the tile's own.
 
 .. list-table::
    :header-rows: 1
@@ -363,33 +368,32 @@ its own flow and for the top in the placement of ``moldavite_ffe-route-1``:
      - Clock
      - Run
    * - 0, 2, 4 to 14
-     - 456
+     - 457 (456 in the tile, one top flop)
      - ``clk``
-     - ``ffe_tile-route-2``
+     - ``ffe_tile-route-2``, ``moldavite_ffe-route-2``
    * - 1, 3, 5 to 15
-     - 457
+     - 458 (457 in the tile, one top flop)
      - ``clk``
-     - ``ffe_tile-route-2``
-   * - 16
-     - 688
+     - ``ffe_tile-route-2``, ``moldavite_ffe-route-2``
+   * - 16 to 21
+     - 685
      - ``clk``
-     - ``moldavite_ffe-route-1``
-   * - 17 to 22
-     - 687
+     - ``moldavite_ffe-route-2``
+   * - 22
+     - 684
      - ``clk``
-     - ``moldavite_ffe-route-1``
+     - ``moldavite_ffe-route-2``
    * - 23
      - 322
      - ``cfg_clk``
-     - ``moldavite_ffe-route-1``
+     - ``moldavite_ffe-route-2``
 
-The longest chain shifts in 6.88 us at 100 MHz. The 26 synchronizer flops are on no
-chain. The flush of all 24 chains passed with these lengths on the routed top of
-``moldavite_ffe-eco-1`` (``moldavite_ffe-scan-1``).
-
-The flow as it stands ends each tile chain on a top flop beside its ``scan_out`` pin,
-so from the next top run chains 0 to 15 are one flop longer and chains 16 to 22 hold 16
-flops fewer between them. The flow's log of that run gives the new lengths.
+The longest chain shifts in 6.85 us at 100 MHz. The 26 synchronizer flops are on no
+chain. The flush of all 24 chains passed with the earlier lengths on the routed top of
+``moldavite_ffe-eco-1`` (``moldavite_ffe-scan-1``). On the first netlist of
+``moldavite_ffe-route-2`` chains 16 to 23 passed, and the 16 tile chains failed because
+the tiles' scan-out nets kept the ports' names, which the written netlist joined to the
+ports. The flow now renames those nets, and the flush has not been run again.
 
 Firmware sequences
 ------------------
@@ -449,13 +453,11 @@ Open items
 The block is not signed off. ``signoff/pending`` lists every open item with its figure.
 For integration these matter most:
 
-- The tile's full sign-off is OPEN on its control mutants (``ffe_tile-route-2``). The
-  top's last full run gave SIGNOFF FAIL (``moldavite_ffe-route-1``), and the repaired top
-  of ``moldavite_ffe-eco-1`` misses setup and slew on barred delay cells, with DRC not
-  finished. Its successor ECO has no results yet.
+- The tile is signed off (``ffe_tile-bench-1``). The top was rebuilt with its fixes
+  (``moldavite_ffe-route-2``) and routed through its ECO, but has had no sign-off run
+  on that database. Its last full run gave SIGNOFF FAIL (``moldavite_ffe-route-1``).
 - Clock insertion at FF and the mean arrival at the port registers alone, from which the
   port delays count, have not been measured.
 - Power in shift mode has not been measured, and the block's power has no split between
   tiles, SRAMs and top cells in a run record.
-- The scan chain lengths change with the next top run, as given above.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

@@ -538,8 +538,10 @@ keeps the synchronizer flops out of the chains. Shift runs at 100 MHz on both cl
      - ``cfg_clk``
      - about 350
 
-That makes 24 ``scan_in`` and 24 ``scan_out`` ports. The scan step reports the final
-lengths.
+That makes 24 ``scan_in`` and 24 ``scan_out`` ports. Each tile chain ends on the top
+flop nearest its ``scan_out`` pin, so that the wire from a north tile to the south edge
+is timed from flop to flop. The scan step reports the final lengths, which
+:doc:`integration` lists.
 
 Budgets
 -------

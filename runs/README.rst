@@ -179,3 +179,12 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      -
      - 3,676 top, 2,751 tile (28,245 and 22,767 cells)
+   * - ``moldavite_ffe-route-2``
+     - top
+     - rebuilt from the floorplan, routed, ECO, rerouted
+     - -9.1 (flow's report)
+     -
+     - -13.2 (flow's report)
+     - 0
+     - 0 (router)
+     - 81,401 (die)

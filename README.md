@@ -11,17 +11,16 @@ ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 
 ![Routed top level](doc/images/moldavite_ffe_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a full sign-off
-run. The tile `ffe_tile` gives SIGNOFF OPEN with one open item (four control mutants
-that only hold a clock gate's enable). The top `moldavite_ffe` was routed and had a full
-sign-off run (`moldavite_ffe-route-1`, SIGNOFF FAIL), then was repaired by a scripted ECO
-on the routed database and routed again. Sign-off of the repaired top
-(`moldavite_ffe-eco-1`) failed on setup and slew, because that ECO put in delay cells
-that the flow bars, as long-wire repeaters; its DRC was stopped after 56 of 173 windows
-to land this state. The ECO was mended and run again
-(`moldavite_ffe-eco-2`), but its detailed route was stopped unfinished so that this
-state could land, and it has no results yet. Every open item is listed in `signoff/pending`. The
-RTL is frozen at commit `40244ea`.
+**Status: not signed off.** The tile `ffe_tile` is signed off: its full run gives
+SIGNOFF PASS with its own testbench (`ffe_tile-bench-1`). The top `moldavite_ffe` was
+rebuilt from its floorplan with the fixes found on its first routed version
+(`moldavite_ffe-route-2`): the scan enable tree is repaired in the main flow, every
+tile chain ends on a top flop beside its port, and the ECO trims the tile clock trunk
+to arrivals measured on extracted wires. It is routed with no violation and through its
+ECO and full reroute, but its full sign-off run has not yet been made on this
+database, so the top's figures below are the flow's and the project's own where no
+sign-off run is named. Every open item is listed in `signoff/pending`. The RTL is
+frozen at commit `40244ea`, and release 1.0 is not cut.
 
 ## Targets and results
 
@@ -30,26 +29,30 @@ sign-off run unless the run says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 64 symbols a cycle | 64 | bench `workload`, in `ffe_tile-route-2` |
-| Latency, sample port to decision port | at most 10 cycles, equal for every symbol | 6 for every symbol | bench `workload`, in `ffe_tile-route-2` |
-| Tile setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | not negative | +88.3 ps | `ffe_tile-route-2` |
-| Tile hold at FF, 10 ps uncertainty | not negative | +18.0 ps | `ffe_tile-route-2` |
+| Throughput | 64 symbols a cycle | 64 | top bench `workload`, in `moldavite_ffe-route-1` |
+| Latency, sample port to decision port | at most 10 cycles, equal for every symbol | 6 for every symbol | top bench `workload`, in `moldavite_ffe-route-1` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `ffe_tile-bench-1` |
+| Tile setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | not negative | +88.3 ps | `ffe_tile-bench-1` |
+| Tile hold at FF, 10 ps uncertainty | not negative | +18.0 ps | `ffe_tile-bench-1` |
+| Tile control mutants | 70% | 9 of 9 | `ffe_tile-bench-1` |
 | Tile stage balance at SS (routed, with parasitics) | within 120 ps | 59.9 ps | `ffe_tile-route-2` |
 | Clock insertion inside the tile at SS, 5% OCV | 220 ps (plan's share of 595 ps) | 203.7 ps latest flop | `ffe_tile-route-2` |
+| Tile outline | 4,690 to 4,790 um2 | 4,740.3 um2 | `ffe_tile-bench-1` |
 | Tile utilization | 58% | 58.07% | `ffe_tile-route-2` |
-| Tile static IR drop | 0.5% | 0.247% | `ffe_tile-route-2` |
+| Tile static IR drop | 0.5% | 0.260% | `ffe_tile-bench-1` |
 | Tile cells at first synthesis | nearest 24,000 with 7 to 11 taps | 22,767 at 9 taps | `ffe_tile-taps-1` |
-| Top setup at SS, flat over both netlists | not negative | -329.2 ps (before the ECO -20.6 ps) | `moldavite_ffe-eco-1` |
-| Top hold at SS and FF, flat | not negative | +11.0 ps at SS, -0.4 ps at FF (before the ECO -9.1 and -14.6 ps) | `moldavite_ffe-eco-1` |
-| Top setup and hold, sign-off (tiles by their Liberty views) | not negative | setup -329.2 ps, hold -0.4 ps at FF | `moldavite_ffe-eco-1` |
-| Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | 498.7 ps latest flop (before the ECO 549.4 ps) | `moldavite_ffe-eco-1` |
-| Clock skew over every core flop, tiles included, flat | at most 100 ps | 84.9 ps over 12,124 clock pins (before the ECO 133.9 ps) | `moldavite_ffe-eco-1` |
-| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,324 nets | `moldavite_ffe-checks-1` |
-| Top static IR drop | 2.5% | VDD 2.24%, VSS 2.35% (40 bumps a rail) | `moldavite_ffe-eco-1` |
-| SLVT share | at most 25% a level | tile 0%, top 0% of 37,397 cells | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
-| Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-checks-1` |
-| Scan flush, 24 top chains | every chain passes | 24 of 24 on the routed top | `moldavite_ffe-scan-1`, `moldavite_ffe-eco-1` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN; top FAIL in its full run, and FAIL on slack, electrical and LVS after the ECO (DRC not finished) | `ffe_tile-route-2`, `moldavite_ffe-route-1`, `moldavite_ffe-eco-1` |
+| Top outline | 80,600 to 82,200 um2 | 81,401 um2 (201.744 by 403.488 um) | `moldavite_ffe-route-2` |
+| Top routing | no violation | 0 after detailed route and after the ECO's reroute | `moldavite_ffe-route-2` |
+| Top setup at SS and hold at FF | not negative | flow's final report, both corners in one session: setup -9.1 ps, hold -13.2 ps at an SRAM write enable; no sign-off run yet | `moldavite_ffe-route-2` |
+| Top setup and hold, flat over both netlists | not negative | not run on the rebuilt top (last: -329.2 ps and -0.4 ps) | `moldavite_ffe-eco-1` |
+| Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | not run on the rebuilt top; the ECO read the top's flops at 440.5 to 505.3 ps on extracted wires and moved the tiles to 2.1 ps from their middle (last flat: 498.7 ps) | `moldavite_ffe-route-2`, `moldavite_ffe-eco-1` |
+| Clock skew over every core flop, tiles included, flat | at most 100 ps | not run on the rebuilt top (last: 84.9 ps over 12,124 clock pins) | `moldavite_ffe-eco-1` |
+| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,324 nets (not run on the rebuilt top) | `moldavite_ffe-checks-1` |
+| Top static IR drop | 2.5% | VDD 2.24%, VSS 2.35% with 40 bumps a rail (not run on the rebuilt top) | `moldavite_ffe-eco-1` |
+| SLVT share | at most 25% a level | tile 0%, top 0% (top not run on the rebuilt database) | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
+| Plain channels between tiles | at most 10 um | 9.87 um (same floorplan) | `moldavite_ffe-checks-1` |
+| Scan flush, 24 top chains | every chain passes | 8 of 24 on the rebuilt top's first netlist: the 16 tile chains failed on a net named after its port, now renamed by the flow, not yet run again (24 of 24 on `moldavite_ffe-eco-1`) | `moldavite_ffe-route-2` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top not yet run on the rebuilt database (its last full run FAIL) | `ffe_tile-bench-1`, `moldavite_ffe-route-1` |
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
 top), as `signoff` draws them, and treats its black-box SRAMs by their LEF pins.
@@ -66,18 +69,17 @@ which CI runs through `.ci/run`. It checks the lock of the specification's limit
 runs the reference model's tests, the tile's unit test and the four-state run, runs
 sign-off's design, bench, coverage and mutant checks on both levels, takes the tile
 through global placement with the flow's own checks and a scan flush, and runs
-sign-off's early checks on both levels (the top on its synthesized netlist).
+sign-off's early checks on both levels (the top on its synthesized netlist). The steps
+run side by side with pinned thread counts, each with its log in `build/ci/`, and a
+failed step stops only the steps that need its results. A clean clone with an empty
+HOME passed all 8 steps in 18 minutes on 5 cores.
 
-`make signoff` builds both levels, with the top's ECO, runs the project's checks and
-sign-off. It has not been run end to end from a clean checkout. Its stages were run one
-by one on this machine, and the routed top in `runs/` carries hold buffers that the
-repair after global route put in before that repair kept to the flow's cell list (9
-`HB4xp67` cells), so a rebuild will differ there.
-
-The tile's control mutants miss the bar: 5 of 9 are caught, and the four survivors hold
-the T2 clock-gate enable, which cannot change the tile's outputs. No test can catch
-them, and sign-off's equivalence proof does not finish at the tile's size, so the item
-stands in `signoff/pending`.
+`make signoff` builds both levels, with the top's ECO, runs the project's checks,
+writes the hand-off views and runs sign-off on both levels, adding each level's row to
+`runs/signoff.csv`. It has not yet been run end to end from a clean checkout. The
+stages were run one by one on this machine: the tile's layout comes from
+`ffe_tile-route-2`, and the top was rebuilt from its floorplan in
+`moldavite_ffe-route-2`.
 
 | Target | What it builds |
 |---|---|
@@ -92,7 +94,7 @@ stands in `signoff/pending`.
 | `make top-checks`, `make top-checks-bad` | Flat timing and clock, feeder fanout, SLVT share, channels and floorplan of the routed top; each again on a bad copy, where it must fail |
 | `make scan-flush-top` | Shift through the 24 top chains in Icarus, the tiles by their netlist |
 | `make signoff` | Both levels from a clean checkout to GDS, sign-off and the project's checks |
-| `make views` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
+| `make views`, `make views-bad` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
 
 `build/` holds every result and is never committed.
 
@@ -101,7 +103,7 @@ stands in `signoff/pending`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Top-level testbench and the SRAM simulation model |
+| `tb/` | Top-level and tile testbenches and the SRAM simulation model |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS settings, floorplan, grid, scan and clock scripts by level |
