@@ -9,7 +9,7 @@ through a request/acknowledge register port on its own clock. The block is built
 ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 `moldavite_ffe`.
 
-![Routed top level](doc/images/moldavite_ffe_routed.png)
+![Routed top level, moldavite_ffe-route-2](doc/images/moldavite_ffe_routed.png)
 
 **Status: not signed off.** The tile `ffe_tile` is signed off: its full run gives
 SIGNOFF PASS with its own testbench (`ffe_tile-bench-1`). The top `moldavite_ffe` was
@@ -19,8 +19,10 @@ tile chain ends on a top flop beside its port, and the ECO trims the tile clock 
 to arrivals measured on extracted wires. It is routed with no violation and through its
 ECO and full reroute, but its full sign-off run has not yet been made on this
 database, so the top's figures below are the flow's and the project's own where no
-sign-off run is named. Every open item is listed in `signoff/pending`. The RTL is
-frozen at commit `40244ea`, and release 1.0 is not cut.
+sign-off run is named. The top's run used the flow as of commit `7df6f89`, and the
+tile's the flow of `ffe_tile-route-2` with the bench of `ca7cff2`. Every open item is
+listed in `signoff/pending`. The RTL is frozen at commit `40244ea`, and release 1.0 is
+not cut.
 
 ## Targets and results
 
