@@ -158,3 +158,34 @@ Next
 - If the SRAM input hold still misses after the reroute, repair it with a margin that
   covers the reroute's move, or route the ECO's changed nets alone so that the repaired
   paths keep their wires.
+
+Checks on the final database
+----------------------------
+
+Run at the end of the session, on the second finish (with the nets renamed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing at SS
+     - setup -41.4 ps (TNS -50.5 ps), hold +14.7 ps: FAIL
+   * - Flat timing at FF
+     - setup +77.9 ps, hold -12.9 ps (TNS -18.3 ps): FAIL
+   * - Flat clock at SS
+     - latest 513.7 ps, skew 70.2 ps over 12,124 clock pins: PASS
+   * - Feeder fanout
+     - at most 2 loads on 6,896 nets: PASS
+   * - SLVT share
+     - 0.0% of 39,405 cells: PASS
+   * - Channels
+     - widest 9.870 um: PASS
+   * - Floorplan check
+     - FAIL: the 16 ``read_data`` flops that end the tile chains are in no chain by its
+       trace, which follows only the top's own chains
+   * - ``make scan-flush-top``
+     - SCAN FLUSH PASS, all 24 chains
+
+The measured trim works: skew fell from 133.9 ps (route-1) to 70.2 ps with one buffer
+removed by query. Sign-off was not run on this database.

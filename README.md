@@ -46,14 +46,14 @@ sign-off run unless the run says otherwise.
 | Top outline | 80,600 to 82,200 um2 | 81,401 um2 (201.744 by 403.488 um) | `moldavite_ffe-route-2` |
 | Top routing | no violation | 0 after detailed route and after the ECO's reroute | `moldavite_ffe-route-2` |
 | Top setup at SS and hold at FF | not negative | flow's final report, both corners in one session: setup -9.1 ps, hold -13.2 ps at an SRAM write enable; no sign-off run yet | `moldavite_ffe-route-2` |
-| Top setup and hold, flat over both netlists | not negative | not run on the rebuilt top (last: -329.2 ps and -0.4 ps) | `moldavite_ffe-eco-1` |
-| Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | not run on the rebuilt top; the ECO read the top's flops at 440.5 to 505.3 ps on extracted wires and moved the tiles to 2.1 ps from their middle (last flat: 498.7 ps) | `moldavite_ffe-route-2`, `moldavite_ffe-eco-1` |
-| Clock skew over every core flop, tiles included, flat | at most 100 ps | not run on the rebuilt top (last: 84.9 ps over 12,124 clock pins) | `moldavite_ffe-eco-1` |
-| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,324 nets (not run on the rebuilt top) | `moldavite_ffe-checks-1` |
+| Top setup and hold, flat over both netlists | not negative | setup -41.4 ps at SS (TNS -50.5 ps), hold -12.9 ps at FF (TNS -18.3 ps); FAIL | `moldavite_ffe-route-2` |
+| Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | 513.7 ps latest flop, with the tile trunk trimmed from measured arrivals | `moldavite_ffe-route-2` |
+| Clock skew over every core flop, tiles included, flat | at most 100 ps | 70.2 ps over 12,124 clock pins | `moldavite_ffe-route-2` |
+| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,896 nets | `moldavite_ffe-route-2` |
 | Top static IR drop | 2.5% | VDD 2.24%, VSS 2.35% with 40 bumps a rail (not run on the rebuilt top) | `moldavite_ffe-eco-1` |
-| SLVT share | at most 25% a level | tile 0%, top 0% (top not run on the rebuilt database) | `ffe_tile-route-2`, `moldavite_ffe-eco-1` |
-| Plain channels between tiles | at most 10 um | 9.87 um (same floorplan) | `moldavite_ffe-checks-1` |
-| Scan flush, 24 top chains | every chain passes | 8 of 24 on the rebuilt top's first netlist: the 16 tile chains failed on a net named after its port, now renamed by the flow, not yet run again (24 of 24 on `moldavite_ffe-eco-1`) | `moldavite_ffe-route-2` |
+| SLVT share | at most 25% a level | tile 0%, top 0% of 39,405 cells | `ffe_tile-route-2`, `moldavite_ffe-route-2` |
+| Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-route-2` |
+| Scan flush, 24 top chains | every chain passes | SCAN FLUSH PASS after the nets named after ports were renamed (8 of 24 before) | `moldavite_ffe-route-2` |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS; top not yet run on the rebuilt database (its last full run FAIL) | `ffe_tile-bench-1`, `moldavite_ffe-route-1` |
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
