@@ -136,8 +136,10 @@ tile the latest flop is 203.7 ps after the tile's clock pin at SS (``ffe_tile-ro
 These figures are of ``moldavite_ffe-eco-1``. On the rebuilt top of
 ``moldavite_ffe-route-2`` the ECO read the top's ``clk`` flops at 440.5 to 505.3 ps on
 extracted wires at SS and trimmed the tile trunk by one delay buffer (28.7 ps), which
-brings the tiles' group to 2.1 ps from the middle of that range. The flat check has not
-yet run on that database, and no insertion has been measured at FF.
+brings the tiles' group to 2.1 ps from the middle of that range. The flat check of that
+database gives the latest flop at 513.7 ps and a skew of 70.2 ps over all 12,124 clock
+pins, the earliest at ``u_ram_0/write_data_q[19]`` (443.5 ps) and the latest a T1 valid
+flop in ``u_tile_4``. No insertion has been measured at FF.
 
 Latency
 -------
