@@ -227,7 +227,7 @@ TOP_EXPECT_FAIL = { $(1) > $(TOP_BAD)/$(2).log 2>&1 && { echo "$(2) passed a bad
 top-checks-bad:
 	rm -rf $(TOP_BAD)
 	mkdir -p $(TOP_BAD)
-	for kind in channel orient vt; do \
+	for kind in channel orient tail vt; do \
 	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/top_bad_layout.tcl RUN_LOG_NAME_STEM=bad_$$kind \
 	    BAD_FINAL_ODB=$(TOP_FINAL) BAD_DIR=$(TOP_BAD) BAD_KIND=$$kind > $(TOP_BAD)/make_$$kind.log 2>&1 || exit 1; \
 	done
@@ -249,6 +249,8 @@ top-checks-bad:
 	  CHANNEL_ODB=$(TOP_BAD)/bad_channel.odb CHANNEL_LIMIT_UM=10,top_channels)
 	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_top_floorplan_bad CHECK_ODB=$(TOP_BAD)/bad_orient.odb,check_top_floorplan)
+	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_top_floorplan_tail CHECK_ODB=$(TOP_BAD)/bad_tail.odb,check_top_floorplan_tail)
 	@echo "Top checks on bad inputs: every one failed"
 
 # BUMP FEED POINTS

@@ -255,6 +255,83 @@ foreach in_port $scan_in out_port $scan_out clock $::env(SCAN_CHAIN_CLOCKS) {
   }
   puts "Scan chain $in_port to $out_port: $length flops on $clock"
 }
+# CHAIN TAILS
+# Each tile chain leaves its tile at a scan_out pin and ends on one top flop of
+# SCAN_TAIL_CLOCK, whose QN drives a port of SCAN_TAIL_PORTS. The trace runs back from
+# each such port through buffers to the tail flop, and from the flop's SI through
+# buffers to the tile pin. Every tile scan_out pin feeds one tail, and no tail flop
+# belongs to a top chain.
+proc driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} {
+      return $driver
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return NULL
+}
+
+set tail_ports [scan_ports $::env(SCAN_TAIL_PORTS)]
+set tile_outputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ffe_tile"} {
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_out* [[$iterm getMTerm] getName]]} {
+        dict set tile_outputs "[$inst getName]/[[$iterm getMTerm] getName]" 0
+      }
+    }
+  }
+}
+if {[llength $tail_ports] != [dict size $tile_outputs]} {
+  fail "[llength $tail_ports] tail ports for [dict size $tile_outputs] tile scan_out pins"
+}
+foreach port $tail_ports {
+  set driver [driver_through_buffers [[$block findBTerm $port] getNet]]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+    fail "$port is not driven by a flop's QN through buffers"
+    continue
+  }
+  set flop [$driver getInst]
+  set name [$flop getName]
+  if {[dict exists $chained $name]} {
+    fail "tail flop $name of $port is also in the chain from [dict get $chained $name]"
+    continue
+  }
+  set clock [expr {[dict exists $clock_of $name] ? [dict get $clock_of $name] : "none"}]
+  if {$clock ne $::env(SCAN_TAIL_CLOCK)} {
+    fail "tail flop $name of $port is clocked by $clock, not $::env(SCAN_TAIL_CLOCK)"
+  }
+  set source [driver_through_buffers [[$flop findITerm SI] getNet]]
+  set tile_pin [expr {$source eq "NULL" ? "" : "[[$source getInst] getName]/[[$source getMTerm] getName]"}]
+  if {![dict exists $tile_outputs $tile_pin]} {
+    fail "tail flop $name of $port takes SI from {$tile_pin}, not from a tile's scan_out"
+    continue
+  }
+  if {[dict get $tile_outputs $tile_pin]} {
+    fail "$tile_pin feeds two tails"
+  }
+  dict set tile_outputs $tile_pin 1
+  dict set chained $name $port
+}
+dict for {pin used} $tile_outputs {
+  if {!$used} {
+    fail "tile chain $pin ends on no tail"
+  }
+}
+puts "Scan chain tails: [llength $tail_ports] tile chains end on $::env(SCAN_TAIL_CLOCK) flops at their ports"
+
 dict for {name clock} $clock_of {
   if {![dict exists $chained $name]} {
     fail "flop $name is in no chain"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common built_corner.tcl]
+source [file join [file dirname [info script]] .. common view_limits.tcl]
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
@@ -12,3 +13,4 @@ proc set_driving_cell {args} {}
 open_built_corner $::env(VIEW_ODB) $corner $views/$name.spef
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
+limit_view_inputs $views/${name}_$corner.lib

@@ -2,6 +2,7 @@
 # Writes the tile's LEF and one Liberty view of the corner VIEW_CORNER from a placed tile
 # database, for trial runs of the top before the tile is routed. The clocks are ideal, as
 # in the top before its tree, and the views are estimates from placement parasitics.
+source [file join [file dirname [info script]] .. common view_limits.tcl]
 set corner $::env(VIEW_CORNER)
 set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
 source $::env(PLATFORM_TCL)
@@ -20,6 +21,7 @@ estimate_parasitics -placement
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name ffe_tile_$corner -cell_name ffe_tile $::env(VIEW_DIR)/ffe_tile_$corner.lib
+limit_view_inputs $::env(VIEW_DIR)/ffe_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/ffe_tile.lef
 }

@@ -36,6 +36,21 @@ if {$::env(BAD_KIND) eq "orient"} {
   write_db $out/bad_orient.odb
 }
 
+if {$::env(BAD_KIND) eq "tail"} {
+  # CHAIN TAILS
+  # The first tile's scan_out[0] pin taken off its net, so that one tail flop has no
+  # tile chain behind it
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ffe_tile"} {
+      set pin [$inst findITerm scan_out\[0\]]
+      puts "disconnected [$inst getName]/scan_out\[0\] from [[$pin getNet] getName]"
+      $pin disconnect
+      break
+    }
+  }
+  write_db $out/bad_tail.odb
+}
+
 if {$::env(BAD_KIND) eq "vt"} {
   # SLVT SHARE
   # Every third standard cell swapped for its SLVT twin
