@@ -117,8 +117,12 @@ $(TOP_HOLD_STAMP): $(TOP_RESULTS)/5_1_grt.odb
 TOP_ECO_STAMP   := $(TOP_RESULTS)/5_route.eco
 TOP_ROUTE_CORES ?= 12
 
-top-route: top-grt
+# top-drt stops after the router, so that a run can be taken up again at the ECO.
+.PHONY: top-drt
+top-drt: top-grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
+
+top-route: top-drt
 	$(MAKE) --no-print-directory $(TOP_ECO_STAMP)
 	rm -f $(TOP_WORK)/objects/asap7/moldavite_ffe/base/klayout.lyt $(TOP_WORK)/objects/asap7/moldavite_ffe/base/klayout_tech.lef
 	$(TOP_ORFS) finish
