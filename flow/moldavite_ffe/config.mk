@@ -154,12 +154,19 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # parasitics extracted from its wires (eco.tcl reads 5_3_fillcell.odb, writes
 # 5_route.odb), and routed again in full (eco_route.tcl). At SS the tiles' clock group
 # is first brought back to the middle of the top's flop arrivals, within
-# TOP_CLOCK_TOLERANCE. Routing moved setup by up to 30 ps and hold by up to 17 ps from
-# global route, and flat timing costs hold 4 to 6 ps more, hence the margins.
+# TOP_CLOCK_TOLERANCE. The full reroute that follows moves what the ECO repaired
+# (moldavite_ffe-route-2, ECO margins 10% slew, 15 ps setup, 10 ps hold): slews on the
+# long nets from the ingress flops rose by up to 30% (374.8 ps against the ECO's 288),
+# setup at u_ram_0's input clock gates fell by 25 ps, hold at SRAM inputs by 23 ps and
+# hold elsewhere by about 15 ps. The margins cover those moves. The SRAM inputs, which
+# need 50 ps of hold behind a clock that comes later than their flops', are repaired
+# with 30 ps of hold uncertainty at the SRAM's clock pin, against the SDC's 10 ps.
 export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl
-export ECO_SLEW_MARGIN  = 10
-export ECO_SETUP_MARGIN = 15
-export ECO_HOLD_MARGIN  = 10
+export ECO_SLEW_MARGIN  = 30
+export ECO_SETUP_MARGIN = 30
+export ECO_HOLD_MARGIN  = 15
+export ECO_MACRO_MASTER     = fakeram_256x128
+export ECO_MACRO_HOLD_UNCERTAINTY = 30
 
 # FINISH
 # The SRAM is a black box of the kit with no layout of its own.
