@@ -189,3 +189,60 @@ Run at the end of the session, on the second finish (with the nets renamed):
 
 The measured trim works: skew fell from 133.9 ps (route-1) to 70.2 ps with one buffer
 removed by query. Sign-off was not run on this database.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/moldavite_ffe.toml -j 8`` on the final database of this run (next
+session, 85 minutes, of which DRC took 75), without ``--record``::
+
+   SIGNOFF FAIL moldavite_ffe (not signed off): 24 passed; failed: ir, lvs, levels;
+   open: slack, electrical, record
+
+The three checks marked failed pass on this database and fail only because the pending
+list still held rows for them: LVS traces 0 shorts and 0 opens over 40,870 nets, the
+static drop is 1.60% on VDD and 1.75% on VSS (at most 2.5%), and the tile's sign-off
+report reads PASS. Those rows were taken out. DRC, routing, grid, parasitics, clocks,
+SDC, equivalence, bench and gate simulation pass. Power 148.9 mW. The misses:
+
+- Slack: setup -9.1 ps at SS from ``u_ingress/in_valid`` to
+  ``u_ram_0/u_input_gate/u_icg_18/ENA`` (1 of 13,999 endpoints), and hold -12.9 ps at
+  FF at ``u_ram_2/u_sram/we_in`` and -5.4 ps at ``u_ram_2/address_q[0]/SI`` (2 of
+  13,977), in function and shift mode. The ECO had left +15.8 ps and +10.0 ps.
+- Electrical: 26 pins over the 320 ps slew limit at SS (worst 374.8 ps at
+  ``u_multiples/g_copy[3].pos_q[47]/D``) and one at TT (``place6928/A``, 331.6 ps). Each
+  is on a net from an ingress flop at the west edge of the die, which a BUFx2 repeater
+  in the west channel drives about 90 um across a tile to the spine. The ECO had
+  repaired slew to 288 ps (its 10% margin); the full reroute made these wires about
+  30% slower.
+
+Sign-off timing through the tile's Liberty view against flat timing over both netlists,
+on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off (tile Liberty)
+     - Flat (both netlists)
+   * - Setup at SS
+     - -9.1 ps, ``u_ram_0`` input clock gate
+     - -41.4 ps, ``scan_in[3]`` to a ``u_tile_1`` flop
+   * - Hold at SS
+     - +14.7 ps
+     - +14.7 ps
+   * - Setup at FF
+     - +141.5 ps
+     - +77.9 ps
+   * - Hold at FF
+     - -12.9 ps, ``u_ram_2/u_sram/we_in``
+     - -12.9 ps, the same pin
+
+The two agree wherever the path stays in the top. They part on paths into the tile:
+the tile's view gives each input's setup as a single figure found with a sharp edge at
+the pin, and ``u_tile_1/scan_in[1]`` is reached through 265 um of unbuffered wire from
+a repeater near ``scan_in[3]`` at a 620 ps transition. In flat timing that wire costs
+205.9 ps and slows the tile's input buffer (``hold2431``, BUFx2 RVT) to 130.1 ps. The
+view set no limit at the pin, so nothing repaired the net. Of the 2,848 tile input pins,
+993 see more than 50 ps, 155 more than 100 ps and 2 more than 300 ps. The tile views now
+carry a 100 ps ``max_transition`` on every input (``flow/common/view_limits.tcl``).
