@@ -5,7 +5,9 @@ The plan was reviewed before design work, by reading it against the requirements
 only, with each fault shown by a concrete failing case. Rows DR-1 to DR-11 are the
 result of that review. Rows DR-12 to DR-15 were found afterwards by working further
 cases through the plan. Rows DR-16 to DR-19 come from the review of the first routed
-top and the first full sign-off runs (``moldavite_ffe-route-1``, ``moldavite_ffe-eco-1``). Every row held for the plan and is fixed in the design as
+top and the first full sign-off runs (``moldavite_ffe-route-1``, ``moldavite_ffe-eco-1``).
+Rows DR-20 and DR-21 come from the full run and flat timing of the rebuilt top
+(``moldavite_ffe-route-2``). Every row held for the plan and is fixed in the design as
 described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
 ``+test=`` plusargs of ``tb/moldavite_ffe_tb.sv``, and model tests to
 ``model/test_ffe_model.py`` (``make model``).
@@ -185,3 +187,25 @@ described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
        SS and trims the tile trunk to the middle of the top's range
        (``flow/moldavite_ffe/eco.tcl``).
      - ``make top-checks``, flat clock over both netlists (``moldavite_ffe-route-2``).
+   * - DR-20
+     - The tile's timing view gives each input's setup and hold as one figure, found with
+       a sharp edge at the pin, and set no transition limit there. The top reached
+       ``u_tile_1/scan_in[1]`` through 265 um of unbuffered wire at 620 ps; in flat
+       timing, which alone showed it, the wire took 205.9 ps and the tile's input buffer
+       130.1 ps (-41.4 ps at SS). 155 of 2,848 tile input pins were above 100 ps.
+     - high
+     - Every input of a view written by the flow carries ``max_transition`` of 100 ps
+       (``flow/common/view_limits.tcl``), so that the parent's repair keeps the pins
+       where the view holds and sign-off checks them there.
+     - Flat timing of a top rebuilt on the new tile views (not yet run). On
+       ``moldavite_ffe-route-2``, OpenSTA reads the limit from the view and lists the
+       155 pins as slew misses.
+   * - DR-21
+     - The top's ECO repairs on extracted wires and then routes the block again in full,
+       since the router cannot route the changed nets alone on a routed top; the reroute
+       moved setup by 25 ps, hold at SRAM inputs by 23 ps and slew by 30%, so the full
+       run of ``moldavite_ffe-route-2`` missed what the ECO had repaired.
+     - high
+     - The ECO's margins are sized from those moves: slew 30%, setup 30 ps, hold 15 ps,
+       and 30 ps of hold uncertainty at the SRAM clock pins.
+     - ``moldavite_ffe-eco-2``.

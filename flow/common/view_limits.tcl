@@ -3,8 +3,8 @@
 # ideal edge at the port, so the view does not follow the transition that the parent
 # level drives into the pin. The parent then saw no limit at the pin either: in the
 # routed top (moldavite_ffe-route-2), u_tile_1/scan_in[1] was reached through 265 um of
-# unbuffered wire at a 620 ps transition, which added about 290 ps that only flat timing
-# showed. Each input of the view therefore carries max_transition, so that the parent's
+# unbuffered wire at a 620 ps transition; in flat timing, which alone showed it, the wire
+# took 205.9 ps and the tile's input buffer 130.1 ps. Each input of the view therefore carries max_transition, so that the parent's
 # design repair keeps the pins within the range where the view holds, and sign-off
 # checks it there. By the SS Liberty table of BUFx2_ASAP7_75t_R (the tile's input
 # buffer) at 2.9 fF, an input edge of 100 ps makes that cell about 26 ps slower than a
