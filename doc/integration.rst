@@ -35,8 +35,10 @@ LEF of the hand-off views of ``moldavite_ffe-route-1``.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed databases of both levels into
-``build/views/``. They are generated files and are not committed.
+``make views`` builds the views of each level from its routed database, into
+``build/ffe_tile/views/`` and ``build/moldavite_ffe/views/``, and then checks that each
+LEF's pins are the netlist's ports. They are generated files and are not committed.
+For the top (the tile's are named alike):
 
 .. list-table::
    :header-rows: 1
@@ -47,14 +49,22 @@ Hand-off views
      - ``moldavite_ffe.gds``, with the tiles merged in
    * - Abstract
      - ``moldavite_ffe.lef``
-   * - Timing model
-     - ``moldavite_ffe_ss.lib``, ``moldavite_ffe_tt.lib``, ``moldavite_ffe_ff.lib``
+   * - Timing model, one session a corner
+     - ``moldavite_ffe_slow.lib``, ``moldavite_ffe_typical.lib``, ``moldavite_ffe_fast.lib``
    * - Netlist
-     - ``moldavite_ffe.v`` and ``ffe_tile.v``, after scan stitching
+     - ``moldavite_ffe.v`` (no taps, fill or decap) and ``moldavite_ffe_physical.v``
+       (every cell); the tiles' in ``ffe_tile.v``
    * - Parasitics
-     - ``moldavite_ffe.spef`` and ``ffe_tile.spef``
+     - ``moldavite_ffe_slow.spef``, ``_typical`` and ``_fast`` (the kit has one set of
+       extraction rules, so the three are the same extraction)
    * - Constraints
      - ``moldavite_ffe_func.sdc`` and ``moldavite_ffe_shift.sdc``
+
+Each timing model gives an input's setup and hold as one figure, found with a sharp
+edge at the pin, so it holds only for a fast edge. Every input of the views therefore
+carries ``max_transition : 100`` (ps): the neighbor keeps the transition at each input
+pin of the lane within 100 ps, and sign-off of the chip checks it there. Inside the
+lane the same limit holds at each tile's pins (DR-20 in :doc:`design_review`).
 
 The kit has no layout for ``fakeram_256x128``, so the five SRAM cells in the GDS are
 empty placeholders of the LEF size. The README states whether the block

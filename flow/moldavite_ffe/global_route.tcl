@@ -7,6 +7,24 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # one-period bound of the crossings, which no mode has.
 set_case_analysis 0 [get_ports scan_en]
 
+# CLOCK NETS WITHOUT NON-DEFAULT RULES
+# The tree builder gives 364 clock nets a non-default rule (double spacing). With those,
+# the installed global router's incremental update after repair_timing stopped a clean
+# rebuild of the top with
+#   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (159, 154) usage=65534 limit=3300
+# a usage counter that went below zero: the router refunds an NDR net's rip-up with a
+# different cost from the one it charged (a known fault of its 2D NDR accounting). The
+# rules are therefore taken off before the first global route, and the clock nets are
+# routed at the default width and spacing, as every other net.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Global route: non-default rule taken off $ndr_nets clock nets"
+
 # CLOCK BALANCE ON ROUTED CLOCK WIRES
 # The tree was balanced on the M5 estimate of its wires. Routed, the groups moved apart
 # by up to 85 ps, so they are balanced again on a trial global route, before the flow
