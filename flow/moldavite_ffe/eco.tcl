@@ -182,7 +182,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
