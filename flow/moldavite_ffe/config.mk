@@ -116,6 +116,10 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/placement_che
 # corridors, which have no rows. Legalization may move a cell 60 um, so that one from
 # the middle of a corridor reaches the band or the spine at its end.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+# The project's hooks after placement legalize with the same limit. ORFS erases
+# DETAIL_PLACEMENT_ARGS in the stages that it does not list it for, such as global
+# route, so the hooks read it under a name of their own.
+export TOP_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # CLOCK TREE
 # The tree builder makes the trees of the clock gates and of the ungated flops. The

@@ -14,7 +14,7 @@ source $::env(FASTROUTE_TCL)
 
 repair_timing_helper -hold
 global_route -start_incremental
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -min

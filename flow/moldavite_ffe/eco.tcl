@@ -182,7 +182,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

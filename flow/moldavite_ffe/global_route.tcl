@@ -35,7 +35,7 @@ proc route_and_estimate {} {
 }
 
 route_and_estimate
-balance_clock clock_delay_grt 6 {detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS); route_and_estimate}
+balance_clock clock_delay_grt 6 {detailed_placement {*}$::env(TOP_LEGALIZE_ARGS); route_and_estimate}
 
 # SCAN ENABLE TREE
 # Function mode holds scan_en low, and repair_design skips a constant net, so the
@@ -46,10 +46,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
-# Legalization keeps to the flow's displacement limit (DETAIL_PLACEMENT_ARGS), since a
+# Legalization keeps to the flow's displacement limit (TOP_LEGALIZE_ARGS), since a
 # repeater of a net across a tile can land up to 34 um inside the tile's outline (half
 # its width). With the placer's default limit (500 sites, 100 rows: 27 um) one such
 # buffer, wire16203, failed with DPL-0036 in a clean rebuild.
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 route_and_estimate
 report_check_types -max_slew -max_capacitance -violators
