@@ -181,10 +181,37 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 3,676 top, 2,751 tile (28,245 and 22,767 cells)
    * - ``moldavite_ffe-route-2``
      - top
-     - rebuilt from the floorplan, routed, ECO, rerouted
-     - -9.1 (flow's report)
-     -
-     - -13.2 (flow's report)
+     - rebuilt from the floorplan, routed, ECO, rerouted; full sign-off run
+     - -9.1 (sign-off); -41.4 (flat)
+     - -9.1 (sign-off)
+     - -12.9 (sign-off and flat)
+     - 0
+     - 0 (router); DRC pass (sign-off)
+     - 81,401 (die)
+   * - ``ffe_tile-clean-1``
+     - tile
+     - clean checkout to sign-off
+     - +88.3
+     - 0
+     - +18.0
+     - 0
+     - DRC pass
+     - 4,740 (die)
+   * - ``moldavite_ffe-eco-2``
+     - top
+     - ECO of route-2 again with wider margins, rerouted; sign-off without DRC
+     - -33.3 (sign-off); -39.8 (flat)
+     - -94.3 (sign-off)
+     - -1.5 (sign-off); -11.0 (flat)
      - 0
      - 0 (router)
+     - 81,401 (die), 43,716 (cells)
+   * - ``moldavite_ffe-clean-1``
+     - top
+     - clean checkout; global route after three stops on tool and flow faults
+     -
+     -
+     -
+     -
+     -
      - 81,401 (die)

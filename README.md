@@ -12,17 +12,22 @@ ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 ![Routed top level, moldavite_ffe-route-2](doc/images/moldavite_ffe_routed.png)
 
 **Status: not signed off.** The tile `ffe_tile` is signed off: its full run gives
-SIGNOFF PASS with its own testbench (`ffe_tile-bench-1`). The top `moldavite_ffe` was
-rebuilt from its floorplan with the fixes found on its first routed version
-(`moldavite_ffe-route-2`): the scan enable tree is repaired in the main flow, every
-tile chain ends on a top flop beside its port, and the ECO trims the tile clock trunk
-to arrivals measured on extracted wires. It is routed with no violation and through its
-ECO and full reroute, but its full sign-off run has not yet been made on this
-database, so the top's figures below are the flow's and the project's own where no
-sign-off run is named. The top's run used the flow as of commit `7df6f89`, and the
-tile's the flow of `ffe_tile-route-2` with the bench of `ca7cff2`. Every open item is
-listed in `signoff/pending`. The RTL is frozen at commit `40244ea`, and release 1.0 is
-not cut.
+SIGNOFF PASS with its own testbench (`ffe_tile-bench-1`), and a rebuild from a clean
+checkout gave SIGNOFF PASS again with the same figures, netlist and abstract
+(`ffe_tile-clean-1`, commit `a3f5720`). The top `moldavite_ffe` is not signed off. Its
+full sign-off run on the rebuilt top (`moldavite_ffe-route-2`) passes 24 checks,
+DRC, LVS and IR among them, and misses setup at SS by 9.1 ps, hold at FF by 12.9 ps at
+an SRAM write enable, and the slew limit at 26 pins. A second ECO of that top with
+wider margins (`moldavite_ffe-eco-2`) met every SRAM input's hold (hold -1.5 ps at one
+input port) but missed setup by 33.3 ps and slew at 22 pins. In all three attempts the
+ECO repaired the misses on extracted wires and the full reroute that the router forces
+after an ECO moved the long nets again; the next attempt bounds those nets' length in
+repair. Flat timing also finds a tile input reached at a 620 ps transition, which the
+tile's scalar view hid; the views now carry a 100 ps input transition limit, which
+takes effect in the clean rebuild. That rebuild (`moldavite_ffe-clean-1`) stopped
+three times at the top's global route on faults now fixed in the flow, and had not
+reached its ECO at the end of this session. Every open item is listed in
+`signoff/pending`. The RTL is frozen at commit `40244ea`, and release 1.0 is not cut.
 
 ## Targets and results
 
@@ -45,16 +50,19 @@ sign-off run unless the run says otherwise.
 | Tile cells at first synthesis | nearest 24,000 with 7 to 11 taps | 22,767 at 9 taps | `ffe_tile-taps-1` |
 | Top outline | 80,600 to 82,200 um2 | 81,401 um2 (201.744 by 403.488 um) | `moldavite_ffe-route-2` |
 | Top routing | no violation | 0 after detailed route and after the ECO's reroute | `moldavite_ffe-route-2` |
-| Top setup at SS and hold at FF | not negative | flow's final report, both corners in one session: setup -9.1 ps, hold -13.2 ps at an SRAM write enable; no sign-off run yet | `moldavite_ffe-route-2` |
-| Top setup and hold, flat over both netlists | not negative | setup -41.4 ps at SS (TNS -50.5 ps), hold -12.9 ps at FF (TNS -18.3 ps); FAIL | `moldavite_ffe-route-2` |
+| Top setup at SS and hold at FF | not negative | sign-off: setup -9.1 ps, hold -12.9 ps at an SRAM write enable; after a second ECO, setup -33.3 ps, hold -1.5 ps | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
+| Top setup and hold, flat over both netlists | not negative | setup -41.4 ps at SS (TNS -50.5 ps), hold -12.9 ps at FF (TNS -18.3 ps); FAIL. After a second ECO: setup -39.8 ps, hold -11.0 ps | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
 | Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | 513.7 ps latest flop, with the tile trunk trimmed from measured arrivals | `moldavite_ffe-route-2` |
 | Clock skew over every core flop, tiles included, flat | at most 100 ps | 70.2 ps over 12,124 clock pins | `moldavite_ffe-route-2` |
 | Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,896 nets | `moldavite_ffe-route-2` |
-| Top static IR drop | 2.5% | VDD 2.24%, VSS 2.35% with 40 bumps a rail (not run on the rebuilt top) | `moldavite_ffe-eco-1` |
+| Top static IR drop | 2.5% | VDD 1.60%, VSS 1.75% with 40 bumps a rail | `moldavite_ffe-route-2` (sign-off) |
+| Top DRC and LVS | clean | DRC pass on the windows that `signoff` draws; LVS 0 shorts, 0 opens of 40,870 nets | `moldavite_ffe-route-2` (sign-off) |
+| Top slew | at most 320 ps | 26 pins over at SS, worst 374.8 ps; after a second ECO 22 pins, worst 358.2 ps | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
 | SLVT share | at most 25% a level | tile 0%, top 0% of 39,405 cells | `ffe_tile-route-2`, `moldavite_ffe-route-2` |
 | Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-route-2` |
 | Scan flush, 24 top chains | every chain passes | SCAN FLUSH PASS after the nets named after ports were renamed (8 of 24 before) | `moldavite_ffe-route-2` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top not yet run on the rebuilt database (its last full run FAIL) | `ffe_tile-bench-1`, `moldavite_ffe-route-1` |
+| Top floorplan check (outline, macros, layers, chains and their tails) | pass | PASS, with the 16 tile chains traced through their tails | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, again from a clean checkout; top FAIL, 24 checks passed, slack and slew open | `ffe_tile-bench-1`, `ffe_tile-clean-1`, `moldavite_ffe-route-2` |
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
 top), as `signoff` draws them, and treats its black-box SRAMs by their LEF pins.
@@ -74,14 +82,17 @@ through global placement with the flow's own checks and a scan flush, and runs
 sign-off's early checks on both levels (the top on its synthesized netlist). The steps
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
-HOME passed all 8 steps in 18 minutes on 5 cores, at commit `5f1aa36`, while the top was being routed beside it.
+HOME passed all 8 steps in 14 minutes on 7 cores, at commit `b6ebaf5`, while other runs used the remaining cores.
 
 `make signoff` builds both levels, with the top's ECO, runs the project's checks,
 writes the hand-off views and runs sign-off on both levels, adding each level's row to
-`runs/signoff.csv`. It has not yet been run end to end from a clean checkout. The
-stages were run one by one on this machine: the tile's layout comes from
-`ffe_tile-route-2`, and the top was rebuilt from its floorplan in
-`moldavite_ffe-route-2`.
+`runs/signoff.csv`. It has not yet run end to end from a clean checkout: a clean
+clone rebuilt the tile to SIGNOFF PASS in 88 minutes (`ffe_tile-clean-1`), and its top
+had reached global route after three stops on faults now fixed
+(`moldavite_ffe-clean-1`). The top's figures above come from databases that were
+rebuilt stage by stage on this machine (`moldavite_ffe-route-2`) and from a trial of
+the ECO on a copy of it (`moldavite_ffe-eco-2`). `make top-drt` stops a run after
+the top's detailed route, so that it can be taken up again at the ECO.
 
 | Target | What it builds |
 |---|---|
