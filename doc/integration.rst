@@ -279,8 +279,8 @@ is high in 425 cycles of 512.
      - ``ffe_tile-bench-1``
    * - Function
      - whole block
-     - 140 mW
-     - sign-off of ``moldavite_ffe-eco-1``
+     - 148.9 mW
+     - sign-off of ``moldavite_ffe-route-2``
    * - Shift
      - whole block
      - not measured
@@ -301,9 +301,9 @@ With the bump plan above, the static drop is:
      - Run
    * - Top grid
      - 2.5%
-     - 2.24%
-     - 2.35%
-     - ``moldavite_ffe-eco-1``
+     - 1.60%
+     - 1.75%
+     - sign-off of ``moldavite_ffe-route-2``
    * - Inside a tile
      - 0.5%
      - 0.247%
@@ -311,12 +311,15 @@ With the bump plan above, the static drop is:
      - ``ffe_tile-route-2``
    * - Sum
      - 3%
-     - 2.49%
-     - 2.57%
+     - 1.85%
+     - 1.97%
      -
 
 The top's analysis takes 5 mW for each SRAM, as the requirement sets. With VSS fed by 32
-bumps instead of 40 the top's VSS drop was 2.52% (``moldavite_ffe-route-1``).
+bumps instead of 40 the top's VSS drop was 2.52% (``moldavite_ffe-route-1``). The
+earlier top of ``moldavite_ffe-eco-1`` read 2.24% and 2.35% with the same bump plan;
+the difference was not analysed. The trial ``moldavite_ffe-eco-2`` read 1.56% and
+1.73%.
 
 SRAM views
 ----------
