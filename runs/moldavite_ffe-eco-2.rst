@@ -176,10 +176,13 @@ at ``we_in`` before. Setup and slew did not hold. The ECO's SS round had left se
 +30.6 ps and every slew within 224 ps, and the reroute took
 ``u_ram_0/u_input_gate/u_icg_18/ENA`` from at least +30.6 ps to -27.9 ps (flat) and the
 net ``net16106`` (``wire16114``, a BUFx2, to ``g_dec[2].symbols_q[6]/D``) to a 309 ps
-transition and 84.6 ps of wire delay. That net carries 31.3 fF, some 170 um of wire at
-the kit's 0.15 to 0.19 fF/um, and a wire that long, driven by a weak repeater, changes
-its delay by tens of picoseconds with the tracks and layers that the router gives it. A margin does not bound
-that; a shorter wire does.
+transition and 84.6 ps of wire delay. That net has two pins 73.6 um apart
+(half-perimeter) but carries 31.3 fF, some 170 um of wire at the kit's 0.15 to
+0.19 fF/um: the reroute took it on a detour of more than twice its span. On the same
+database 1,107 signal nets span more than 100 um and 63 more than 150 um, most driven by
+BUFx3 to BUFx6f repeaters. A net driven by a weak repeater changes its delay by tens of
+picoseconds with the detour that the router gives it, and a margin does not bound
+that.
 
 Conclusion
 ----------
@@ -190,11 +193,12 @@ This is the third attempt at the top's setup, hold and slew misses, after
 pins). Each repaired its misses on extracted wires, and each full reroute that the
 router forces after an ECO moved the long nets again. The best figures: setup -9.1 ps
 (route-2), hold -1.5 ps (this run), 22 slew pins at SS (this run). What limits them is
-the long nets driven by the placer's and the repair's weak ``wire*`` repeaters across
-the tile columns, whose delay the reroute does not keep. The next step is to bound
-their length where they are made (a wire-length limit on ``repair_design`` in the
-placement, the global-route repair and the ECO), so that no path hangs on one long
-wire. The clean rebuild (``moldavite_ffe-clean-1``) was not yet at its ECO when this was
+the long and detoured nets driven by weak repeaters across the tile columns, whose
+delay the reroute does not keep. The next steps: let the reroute route the nets of
+critical paths first (``global_route -critical_nets_percentage``), bound the length of
+repaired nets where they are made (``repair_design -max_wire_length`` in the
+placement, the global-route repair and the ECO), and find the congestion that made the
+detour, so that no path hangs on one long wire. The clean rebuild (``moldavite_ffe-clean-1``) was not yet at its ECO when this was
 written.
 
 This database is a trial outside the stage stamps, and is not the one to hand off.

@@ -21,8 +21,8 @@ an SRAM write enable, and the slew limit at 26 pins. A second ECO of that top wi
 wider margins (`moldavite_ffe-eco-2`) met every SRAM input's hold (hold -1.5 ps at one
 input port) but missed setup by 33.3 ps and slew at 22 pins. In all three attempts the
 ECO repaired the misses on extracted wires and the full reroute that the router forces
-after an ECO moved the long nets again; the next attempt bounds those nets' length in
-repair. Flat timing also finds a tile input reached at a 620 ps transition, which the
+after an ECO moved the long nets again, one of them onto a detour of twice its span;
+the next attempt routes critical nets first and bounds repaired nets' length. Flat timing also finds a tile input reached at a 620 ps transition, which the
 tile's scalar view hid; the views now carry a 100 ps input transition limit, which
 takes effect in the clean rebuild. That rebuild (`moldavite_ffe-clean-1`) stopped
 three times at the top's global route on faults now fixed in the flow, and had not
