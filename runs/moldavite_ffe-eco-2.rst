@@ -178,7 +178,8 @@ at ``we_in`` before. Setup and slew did not hold. The ECO's SS round had left se
 net ``net16106`` (``wire16114``, a BUFx2, to ``g_dec[2].symbols_q[6]/D``) to a 309 ps
 transition and 84.6 ps of wire delay. That net has two pins 73.6 um apart
 (half-perimeter) but carries 31.3 fF, some 170 um of wire at the kit's 0.15 to
-0.19 fF/um: the reroute took it on a detour of more than twice its span. On the same
+0.19 fF/um, a route of more than twice its span (its length before the reroute was
+not measured; its transition then was within 224 ps). On the same
 database 1,107 signal nets span more than 100 um and 63 more than 150 um, most driven by
 BUFx3 to BUFx6f repeaters. A net driven by a weak repeater changes its delay by tens of
 picoseconds with the detour that the router gives it, and a margin does not bound
