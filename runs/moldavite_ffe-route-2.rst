@@ -246,3 +246,25 @@ a repeater near ``scan_in[3]`` at a 620 ps transition. In flat timing that wire 
 view set no limit at the pin, so nothing repaired the net. Of the 2,848 tile input pins,
 993 see more than 50 ps, 155 more than 100 ps and 2 more than 300 ps. The tile views now
 carry a 100 ps ``max_transition`` on every input (``flow/common/view_limits.tcl``).
+
+Floorplan check with the chain tails
+------------------------------------
+
+``scripts/check_top_floorplan.tcl`` now traces each of the 16 tile chains from its
+``scan_out`` port back through buffers to its tail flop, and from the flop's SI to the
+tile's ``scan_out`` pin. On the final database of this run::
+
+   Scan chain scan_in[23] to scan_out[23]: 322 flops on cfg_clk
+   Scan chain tails: 16 tile chains end on clk flops at their ports
+   Top floorplan check PASS
+
+On a copy with ``u_tile_0/scan_out[0]`` taken off its net
+(``tests/cases/top_bad_layout.tcl``, kind ``tail``), run by hand::
+
+   FAIL tail flop u_capture/read_data\[8\]$_SDFF_PP0_ of scan_out[0] takes SI from {}, not from a tile's scan_out
+   FAIL tile chain u_tile_0/scan_out[0] ends on no tail
+   FAIL flop u_capture/read_data\[8\]$_SDFF_PP0_ is in no chain
+   Error: check_top_floorplan.tcl, 347 Top floorplan check: 3 failures
+
+``make top-checks-bad`` now includes that copy; the target as a whole was not run again
+in this session.
