@@ -202,4 +202,18 @@ placement, the global-route repair and the ECO), and find the congestion that ma
 detour, so that no path hangs on one long wire. The clean rebuild (``moldavite_ffe-clean-1``) was not yet at its ECO when this was
 written.
 
+Hand-off views of the trial
+---------------------------
+
+The top's view scripts, which ``make top-views`` runs, were run by hand on this
+database (one session for SPEF, netlists, abstract and SDC, then one session a corner
+for the Liberty views, side by side), for the first time on a top: 142 seconds.
+``scripts/view_ports.py`` then compared the abstract with the netlist::
+
+   View: max_transition 100 ps on 535 input pins and buses of .../moldavite_ffe_slow.lib
+   View ports PASS: moldavite_ffe, 779 ports, 779 signal pins, 0 differences
+
+Each corner's view has its own clock-to-output, for example ``dec_valid`` at the
+smallest load: 571.2 ps (slow), 443.5 ps (typical), 368.3 ps (fast).
+
 This database is a trial outside the stage stamps, and is not the one to hand off.
