@@ -21,12 +21,13 @@ an SRAM write enable, and the slew limit at 26 pins. A second ECO of that top wi
 wider margins (`moldavite_ffe-eco-2`) met every SRAM input's hold (hold -1.5 ps at one
 input port) but missed setup by 33.3 ps and slew at 22 pins. In all three attempts the
 ECO repaired the misses on extracted wires and the full reroute that the router forces
-after an ECO moved the long nets again, one of them onto a detour of twice its span;
-the next attempt routes critical nets first and bounds repaired nets' length. Flat timing also finds a tile input reached at a 620 ps transition, which the
+after an ECO moved the long nets again (the worst, after the reroute, runs over twice
+its span); the next attempt routes critical nets first and bounds repaired nets'
+length. Flat timing also finds a tile input reached at a 620 ps transition, which the
 tile's scalar view hid; the views now carry a 100 ps input transition limit, which
 takes effect in the clean rebuild. That rebuild (`moldavite_ffe-clean-1`) stopped
 three times at the top's global route on faults now fixed in the flow, and had not
-reached its ECO at the end of this session. Every open item is listed in
+reached its ECO when these figures were written. Every open item is listed in
 `signoff/pending`. The RTL is frozen at commit `40244ea`, and release 1.0 is not cut.
 
 ## Targets and results
@@ -65,7 +66,9 @@ sign-off run unless the run says otherwise.
 | Sign-off | SIGNOFF PASS at both levels | tile PASS, again from a clean checkout; top FAIL, 24 checks passed, slack and slew open | `ffe_tile-bench-1`, `ffe_tile-clean-1`, `moldavite_ffe-route-2` |
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
-top), as `signoff` draws them, and treats its black-box SRAMs by their LEF pins.
+top in `moldavite_ffe-route-2`), as `signoff` draws them, and treats its black-box
+SRAMs by their LEF pins. It leaves out the markers of rules that stock blocks break
+too (86,819 markers in 19 rules at the top), as the requirement allows for ASAP7.
 
 ## Building
 
