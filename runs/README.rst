@@ -208,7 +208,8 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 81,401 (die), 43,716 (cells)
    * - ``moldavite_ffe-clean-1``
      - top
-     - clean checkout; global route after three stops on tool and flow faults
+     - clean checkout to the tree; global route stopped three times on tool and flow
+       faults, then stopped in a hold repair that did not converge
      -
      -
      -

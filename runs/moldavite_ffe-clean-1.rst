@@ -62,8 +62,35 @@ ORFS erases the settings of other stages before global route. Fix (``b99ed4b``):
 hooks read the limit as ``TOP_LEGALIZE_ARGS``, which the stage stamps of the route and
 ECO stages include.
 
-Fourth attempt
---------------
+Fourth attempt: stopped, not converging
+---------------------------------------
 
-Started at 16:35 from the route stage, with the tree's results kept by the stamps. Its
-outcome is given below as far as it went in the session.
+Started at 16:35 from the route stage, with the tree's results kept by the stamps. The
+hook's steps passed: the rules came off, the clock groups were balanced on the trial
+global route, and the scan-enable repair was legalized::
+
+   Global route: non-default rule taken off 364 clock nets
+   [INFO FLW-9134] Clock tree: 209 groups at 519.6 to 546.2 ps (target 530 ps), 388 delay buffers dropped, 176 added, 6 rounds.
+   Total Placement Failures:          0
+
+But the slew check after that repair still listed about 50 pins over 320 ps on the
+trial global route, up to 442.5 ps, most of them in ``u_multiples`` (``pos_q`` D pins
+and the gates before them), and four clock leaf buffers' inputs up to 360.9 ps
+(``clkbuf_leaf_23_clk/A``). The flow's own repair then reached hold repair with a
+worst hold slack of -51.6 ps at ``u_egress/out_symbols[89]/SI`` and added about one
+buffer a minute, each followed by a legalization of the whole block. It was stopped at
+17:53, 78 minutes into the stage (route-2's whole global-route stage took 29).
+
+What differs from ``moldavite_ffe-route-2``'s global route is the tile views' input
+limit, which adds repeaters on the nets into the tiles, and the clock nets' default
+spacing. The slews in ``u_multiples`` point at congestion in its part of the spine,
+where the multiples fan out to all eight tiles; the same area gave the long, detoured
+nets of ``moldavite_ffe-eco-2``. Its congestion map and the clock leaves' routes are
+the first things to read in the next attempt, before the stage is run again.
+
+State
+-----
+
+The clean clone keeps the tile's results (signed off) and the top's results up to the
+tree, valid for the next run as long as their inputs do not change. Stage times so far:
+tile 88 minutes; top synthesis, floorplan, placement and tree 28 minutes.

@@ -25,9 +25,10 @@ after an ECO moved the long nets again (the worst, after the reroute, runs over 
 its span); the next attempt routes critical nets first and bounds repaired nets'
 length. Flat timing also finds a tile input reached at a 620 ps transition, which the
 tile's scalar view hid; the views now carry a 100 ps input transition limit, which
-takes effect in the clean rebuild. That rebuild (`moldavite_ffe-clean-1`) stopped
-three times at the top's global route on faults now fixed in the flow, and had not
-reached its ECO when these figures were written. Every open item is listed in
+takes effect in the clean rebuild. That rebuild (`moldavite_ffe-clean-1`) stopped three times at the top's global route
+on faults now fixed in the flow; the fourth attempt was stopped in a hold repair that
+did not converge, with slew misses in the multiples' part of the spine to be read
+first. Every open item is listed in
 `signoff/pending`. The RTL is frozen at commit `40244ea`, and release 1.0 is not cut.
 
 ## Targets and results
@@ -90,9 +91,9 @@ HOME passed all 8 steps in 14 minutes on 7 cores, at commit `0bf2761`, while oth
 `make signoff` builds both levels, with the top's ECO, runs the project's checks,
 writes the hand-off views and runs sign-off on both levels, adding each level's row to
 `runs/signoff.csv`. It has not yet run end to end from a clean checkout: a clean
-clone rebuilt the tile to SIGNOFF PASS in 88 minutes (`ffe_tile-clean-1`), and its top
-had reached global route after three stops on faults now fixed
-(`moldavite_ffe-clean-1`). The top's figures above come from databases that were
+clone rebuilt the tile to SIGNOFF PASS in 88 minutes (`ffe_tile-clean-1`); its top
+reached global route, stopped there three times on faults now fixed, and a fourth
+attempt was stopped in a hold repair that did not converge (`moldavite_ffe-clean-1`). The top's figures above come from databases that were
 rebuilt stage by stage on this machine (`moldavite_ffe-route-2`) and from a trial of
 the ECO on a copy of it (`moldavite_ffe-eco-2`). `make top-drt` stops a run after
 the top's detailed route, so that it can be taken up again at the ECO.
