@@ -83,10 +83,12 @@ buffer a minute, each followed by a legalization of the whole block. It was stop
 
 What differs from ``moldavite_ffe-route-2``'s global route is the tile views' input
 limit, which adds repeaters on the nets into the tiles, and the clock nets' default
-spacing. The slews in ``u_multiples`` point at congestion in its part of the spine,
-where the multiples fan out to all eight tiles; the same area gave the long, detoured
-nets of ``moldavite_ffe-eco-2``. Its congestion map and the clock leaves' routes are
-the first things to read in the next attempt, before the stage is run again.
+spacing. The slews in ``u_multiples``, where the multiples fan out to all eight tiles,
+may come from local congestion in its part of the spine; the same area gave the long,
+detoured nets of ``moldavite_ffe-eco-2``. Route-2's global route had no overflow on
+any layer (M3 the fullest, at 25.7% of its resource), so what to look for is a local
+hotspot. Its congestion map and the clock leaves' routes are the first things to read
+in the next attempt, before the stage is run again.
 
 State
 -----
