@@ -221,3 +221,164 @@ proc balance_clock {prefix rounds refresh} {
     }
   }
 }
+
+# LONG CLOCK NETS
+# The tree builder's upper nets reach far: each of the four nets under the root fed 9 to
+# 16 leaf buffers up to 150 um away (clean rebuild, 4_cts.odb). Such a net's delay is
+# mostly wire, which global route and detailed route lay differently from the estimate
+# and from each other, and which shrinks less than a buffer from SS to FF. On the trial
+# global route one leaf stage took 161 ps at FF against 36 ps for its neighbour, and
+# hold at FF fell to -70.7 ps. Each clock net of the builder's tree is therefore split
+# until every load lies within reach (um, Manhattan) of its driver: the far loads are
+# grouped by the side of the driver on which they lie, and each group gets a buffer
+# reach um along the way to its centre, or at the centre when that is nearer. The
+# tiles' own tree is left as built. A buffer that would land on a macro is moved to
+# the nearest point beside it, out of the channels between tiles, which hold no rows.
+proc block_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc inside_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
+}
+
+# The nearest point to (x, y) outside every box, each grown by clearance. The channels
+# between the tiles hold no rows: with a clearance of half a channel or more, a point
+# in a channel leaves it along the channel, to the spine or to an edge.
+proc beside_blocks {x y boxes clearance} {
+  set grown [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]
+  }]
+  set best [list 0 $x $y]
+  set inside 0
+  set exits {}
+  foreach box $grown {
+    if {[inside_box $x $y $box]} {
+      set inside 1
+      lassign $box x0 y0 x1 y1
+      lappend exits [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]
+    }
+  }
+  if {!$inside} {
+    return [list $x $y]
+  }
+  foreach exit [lsort -real -index 0 $exits] {
+    lassign $exit distance ex ey
+    set free 1
+    foreach box $grown {
+      if {[inside_box $ex $ey $box]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $ex $ey]
+    }
+  }
+  return [list $x $y]
+}
+
+proc split_clock_net {net reach depth cell boxes} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $depth <= 0} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set limit [expr {$reach * $dbu}]
+  set sides [dict create]
+  foreach iterm [input_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) <= $limit} {
+      continue
+    }
+    if {abs($x - $dx) >= abs($y - $dy)} {
+      set side [expr {$x >= $dx ? "east" : "west"}]
+    } else {
+      set side [expr {$y >= $dy ? "north" : "south"}]
+    }
+    dict lappend sides $side [list $iterm $x $y]
+  }
+  set added 0
+  foreach side [lsort [dict keys $sides]] {
+    set group [dict get $sides $side]
+    set cx 0.0
+    set cy 0.0
+    foreach load $group {
+      set cx [expr {$cx + [lindex $load 1]}]
+      set cy [expr {$cy + [lindex $load 2]}]
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set fraction [expr {$distance > $limit ? $limit / $distance : 1.0}]
+    lassign [beside_blocks [expr {$dx + ($cx - $dx) * $fraction}] [expr {$dy + ($cy - $dy) * $fraction}] \
+      $boxes [expr {6 * $dbu}]] bx by
+    set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] \
+      -load_pins [lmap load $group {sta::find_pin [[lindex $load 0] getName]}] \
+      -location [list [expr {$bx / $dbu}] [expr {$by / $dbu}]] -buffer_name clock_split]
+    set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    $output setSigType CLOCK
+    incr added
+    incr added [split_clock_net $output $reach [expr {$depth - 1}] $cell $boxes]
+  }
+  return $added
+}
+
+# Longest Manhattan distance from a clock net's driver to one of its loads, in um
+proc clock_reach {block} {
+  set worst {0.0 {}}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [input_loads $net] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / [$block getDbUnitsPerMicron]}]
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance [$net getName]]
+      }
+    }
+  }
+  return $worst
+}
+
+proc split_clock_nets {reach cell} {
+  set block [ord::get_db_block]
+  set boxes [block_boxes $block]
+  set nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    if {[string match tile_clock* [[$driver getInst] getName]]} {
+      continue
+    }
+    lappend nets $net
+  }
+  set split 0
+  set added 0
+  foreach net $nets {
+    set count [split_clock_net $net $reach 6 $cell $boxes]
+    if {$count} {
+      incr split
+      incr added $count
+    }
+  }
+  lassign [clock_reach $block] worst name
+  utl::info FLW 9138 [format "Clock tree: %d clock nets split by %d buffers for a reach of %s um; longest reach now %.1f um (%s)." \
+    $split $added $reach $worst $name]
+}

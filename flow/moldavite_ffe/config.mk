@@ -127,7 +127,9 @@ export TOP_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # every group is then balanced by delay buffers (pre_cts.tcl, post_cts.tcl). The
 # builder's own balancing is off (-no_insertion_delay): it left the gated groups 150 ps
 # apart. BUFx16f and a BUFx24 root 100 um apart take about 50 ps off the BUFx12 tree.
-# Clock wires are estimated on M5 (wire_rc.tcl).
+# Clock wires are estimated on M5 (wire_rc.tcl). TOP_CLOCK_NET_REACH (um) bounds the
+# distance from a clock driver to its loads (clock_balance.tcl): the crossing from the
+# spine to an edge strip past a tile is about 80 um, with no rows in between.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_GATE_REGION        = 40
 export TOP_GATE_CELL          = ICGx4_ASAP7_75t_L
@@ -137,6 +139,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_TILE_CLOCK_BUFFER  = BUFx16f_ASAP7_75t_L
 export TOP_TILE_TRUNK_STEP    = 120
+export TOP_CLOCK_NET_REACH    = 80
 export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_STEP   = 25
 export TOP_CLOCK_TARGET       = 530
@@ -146,8 +149,11 @@ export SETUP_SLACK_MARGIN     = 20
 
 # ROUTING
 # TOP_HOLD_TCL is the hold repair one corner a session after global route.
+# TOP_GRT_SLEW_MARGIN (percent) is the repair margin on slew and capacitance at global
+# route (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export TOP_HOLD_TCL         = $(TOP_FLOW_DIR)/corner_hold.tcl
+export TOP_GRT_SLEW_MARGIN  = 20
 
 # Rows are filled with plain fillers only. Decap cells carry M1 shapes, and placed
 # after detailed routing they can break spacing to the router's pin access.

@@ -37,14 +37,18 @@ proc route_and_estimate {} {
 route_and_estimate
 balance_clock clock_delay_grt 6 {detailed_placement {*}$::env(TOP_LEGALIZE_ARGS); route_and_estimate}
 
-# SCAN ENABLE TREE
+# SCAN ENABLE TREE AND SLEW MARGIN
 # Function mode holds scan_en low, and repair_design skips a constant net, so the
 # enable is repaired here with scan_en free, on the trial global route. Its tree then
 # reaches the routed top already within the slew and capacitance limits. The flow sets
 # its cell list only after this script, so it is set here first.
+# Every net is repaired here to TOP_GRT_SLEW_MARGIN percent inside the slew and
+# capacitance limits. Routed, the long nets across the tile columns came out slower
+# than their global route said, and the top reached the ECO with 26 pins over the slew
+# limit (moldavite_ffe-route-2); the margin covers part of that move in the flow itself.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 # Legalization keeps to the flow's displacement limit (TOP_LEGALIZE_ARGS), since a
 # repeater of a net across a tile can land up to 34 um inside the tile's outline (half

@@ -98,6 +98,11 @@ for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
 $load connect $clock_net
 utl::info FLW 9133 "Clock tree: [llength $tile_pins] tile clock pins on their own tree, $stages trunk buffers."
 
+# LONG CLOCK NETS
+# Every net of the builder's tree is split until its loads lie within
+# TOP_CLOCK_NET_REACH um of its driver (clock_balance.tcl), before the balance.
+split_clock_nets $::env(TOP_CLOCK_NET_REACH) $::env(TOP_TILE_CLOCK_BUFFER)
+
 detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
