@@ -324,11 +324,22 @@ proc split_clock_net {net reach depth cell boxes} {
     set fraction [expr {$distance > $limit ? $limit / $distance : 1.0}]
     lassign [beside_blocks [expr {$dx + ($cx - $dx) * $fraction}] [expr {$dy + ($cy - $dy) * $fraction}] \
       $boxes [expr {6 * $dbu}]] bx by
-    set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] \
-      -load_pins [lmap load $group {sta::find_pin [[lindex $load 0] getName]}] \
-      -location [list [expr {$bx / $dbu}] [expr {$by / $dbu}]] -buffer_name clock_split]
-    set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    # The buffer is made in the database, since the resizer's insert_buffer cannot run
+    # on the placement parasitics that the tree builder left (EST-0104).
+    set master [[ord::get_db] findMaster $cell]
+    set name [format "clock_split_%d" [incr ::clock_split_count]]
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setLocation [expr {round($bx - [$master getWidth] / 2.0)}] [expr {round($by)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create [ord::get_db_block] "${name}_net"]
     $output setSigType CLOCK
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm Y] connect $output
+    [$inst findITerm A] connect $net
     incr added
     incr added [split_clock_net $output $reach [expr {$depth - 1}] $cell $boxes]
   }
@@ -356,6 +367,7 @@ proc clock_reach {block} {
 }
 
 proc split_clock_nets {reach cell} {
+  set ::clock_split_count 0
   set block [ord::get_db_block]
   set boxes [block_boxes $block]
   set nets {}
