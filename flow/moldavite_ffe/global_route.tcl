@@ -57,3 +57,16 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 route_and_estimate
 report_check_types -max_slew -max_capacitance -violators
+
+# PORT BUDGETS AGAINST THE BALANCED TREE
+# The SDC that this stage loads was written after the tree, with each port budget
+# counted from the register then nearest the mean clock arrival (-reference_pin). The
+# balance above moves the groups again, and in the clean rebuild the flow's hold repair
+# then met 1,900 input paths up to -64.8 ps (u_ingress/in_data[238]/D) against a
+# reference pin that was no longer near the mean. The SDC is therefore read again here,
+# so that the flow's repairs count from the mean of the balanced tree, as sign-off does.
+# Redefining the clocks drops the old port delays. Function mode is kept, with scan_en
+# held low.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_case_analysis 0 [get_ports scan_en]
