@@ -90,6 +90,67 @@ any layer (M3 the fullest, at 25.7% of its resource), so what to look for is a l
 hotspot. Its congestion map and the clock leaves' routes are the first things to read
 in the next attempt, before the stage is run again.
 
+Cause of the hold repair that did not converge
+-----------------------------------------------
+
+Read on the tree stage's database of the fourth attempt, in a session of its own that
+repeated the hook's first steps (rules off, trial global route, balance) and reported
+hold at FF with both corners loaded, as the flow's repair sees it:
+
+- Before the balance, the worst hold path was the one that the repair later started
+  from: ``u_ram_4/write_data_q[71]`` to ``u_egress/out_symbols[89]/SI``, -70.7 ps. Its
+  capture clock passes ``clkbuf_leaf_28_clk``, whose stage took 161.2 ps at FF, against
+  36.0 ps for ``clkbuf_leaf_25_clk`` on the launch side. The leaf buffer's own net is
+  short (eight loads within 23 um); the delay is the wire before it.
+- After the balance the worst was -24.6 ps (``u_ram_2/u_sram/wd_in[44]``), again behind
+  a slow leaf stage (``clkbuf_leaf_42_clk``, 101.5 ps at FF, against 33.0 ps).
+- The builder's four nets under the root each fed 9 to 16 leaf buffers spread over up
+  to 190 by 130 um: ``clknet_2_1_0_clk`` ran from its driver at (118, 140) to leaves on
+  the east edge strip at x = 192 to 194 and y = 104 to 216, ``clknet_2_2_0_clk`` to the
+  west strip at x = 5 to 9. Such a stage is mostly wire. The balance works at SS, where
+  it evens the groups out with delay buffers, but a wire shrinks less than a buffer
+  from SS to FF, so the groups behind long wires come late at FF; and the trial route
+  that the balance reads lays those wires differently from the next global route, so
+  the repair started from -69.3 ps although the balance had left -24.6 ps.
+
+The slow repair itself (about 70 s a buffer, against 1.6 s in route-2's global route,
+with a legalization of the whole block every few buffers) was not explained further.
+
+Fifth attempt: long clock nets split, slew margin at global route
+-----------------------------------------------------------------
+
+Two changes, at commits ``5b9d515`` and ``8940d80``:
+
+- After the tree, every net of the builder's tree is split until its loads lie within
+  80 um (Manhattan) of the driver, where the floorplan allows: the far loads are
+  grouped by side, and each group gets a BUFx16f 80 um along the way to its centre,
+  moved out of the macros and of the channels between the tiles, which hold no rows
+  (``TOP_CLOCK_NET_REACH``, ``flow/moldavite_ffe/clock_balance.tcl``). 80 um is about
+  the crossing from the spine to an edge strip past a tile. The first try with the
+  resizer's ``insert_buffer`` stopped the tree stage with ``EST-0104`` (inconsistent
+  parasitics state); the buffers are now made in the database.
+- Global route repairs slew and capacitance with a 20% margin
+  (``TOP_GRT_SLEW_MARGIN``).
+
+The tree stage then logged::
+
+   [INFO FLW-9138] Clock tree: 8 clock nets split by 13 buffers for a reach of 80 um; longest reach now 120.8 um (clknet_2_2_0_clk).
+   [INFO FLW-9134] Clock tree: 210 groups at 520.1 to 545.5 ps (target 530 ps), 226 delay buffers dropped, 1223 added, 12 rounds.
+   [INFO RSZ-0032] Inserted 3936 hold buffers.
+   [INFO FLW-9121] Timing at the slow corner: setup WNS 19.1 ps, TNS 0.0 ps, hold WNS 2.2 ps, TNS 0.0 ps.
+   [INFO FLW-9121] Timing at the fast corner: setup WNS 166.6 ps, TNS 0.0 ps, hold WNS 1.8 ps, TNS 0.0 ps.
+
+(4,718 hold buffers in the fourth attempt's tree stage.) At global route the balance
+dropped 386 delay buffers and added 151, and the slew check after the repair listed
+five pins over 320 ps, the worst at 343.3 ps (``u_multiples/g_copy[4].pos_q[82]/D``),
+against about 50 up to 442.5 ps in the fourth attempt. But the flow's hold repair met
+1,900 endpoints, down to -64.8 ps at ``u_ingress/in_data[238]/D``, an input port path.
+Cause: the stage loads the SDC written after the tree, whose port budgets count from
+the register then nearest the mean clock arrival (``-reference_pin
+u_ram_4/write_data_q[16]``); the balance at global route moved the groups again, so
+the reference was no longer near the mean. The run was stopped by hand, and global
+route now reads the SDC again after the balance (commit after ``8940d80``).
+
 State
 -----
 
