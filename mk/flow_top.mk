@@ -111,7 +111,8 @@ $(TOP_HOLD_STAMP): $(TOP_RESULTS)/5_1_grt.odb
 # The ECO (flow/moldavite_ffe/eco.tcl) repairs the routed database at SS and then at
 # FF, from the router's own result in 5_3_fillcell.odb, with extracted parasitics. The
 # block is then routed again in full (flow/moldavite_ffe/eco_route.tcl) and written as
-# 5_route.odb, which finish fills and streams. The stamp lies among the route stage's
+# 5_route.odb, which finish fills and streams. A round that finds nothing missed at its
+# corner changes nothing, and with no changed net the router's result is kept. The stamp lies among the route stage's
 # results. Detailed routing runs on TOP_ROUTE_CORES threads. The KLayout technology
 # file names the LEFs by paths relative to the work folder, so it is written afresh
 # for every GDS merge.

@@ -171,6 +171,9 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # hold elsewhere by about 15 ps. The margins cover those moves. The SRAM inputs, which
 # need 50 ps of hold behind a clock that comes later than their flops', are repaired
 # with 30 ps of hold uncertainty at the SRAM's clock pin, against the SDC's 10 ps.
+# A round whose database misses nothing at its corner (setup, hold, slew, capacitance,
+# tile clock group) repairs nothing, and when neither round changed a net the router's
+# own result is kept without the reroute.
 export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl
 export ECO_SLEW_MARGIN  = 30
 export ECO_SETUP_MARGIN = 30

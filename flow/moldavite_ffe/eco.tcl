@@ -43,6 +43,7 @@ proc pin_arrival {iterm} {
   get_property [sta::find_pin [$iterm getName]] arrival_max_rise
 }
 
+set trimmed 0
 if {$corner eq "slow"} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -102,6 +103,7 @@ if {$corner eq "slow"} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output_net
     set excess [expr {$excess - $delay}]
+    incr trimmed
   }
 
   if {$excess < -$tolerance} {
@@ -117,109 +119,141 @@ if {$corner eq "slow"} {
       set pin [[sta::sta_to_db_inst $added] findITerm A]
     }
     puts "ECO: added $count delay buffers ahead of the tile trunk"
+    incr trimmed $count
     set excess [expr {$excess + $count * $::env(TOP_CLOCK_DELAY_STEP)}]
   }
   puts [format "ECO: tile group expected %+.1f ps from the middle" $excess]
 }
 
-# REPAIR
-# At SS the scan enable tree is repaired for slew with scan_en free, since the case
-# analysis of function mode hides its nets from repair_design. Setup and hold at SS
-# follow, and hold alone at FF.
-global_route -start_incremental
+# WHAT THE ROUTED DATABASE MISSES
+# The ECO repairs only a database that misses something at this corner: setup (SS),
+# hold, or the slew and capacitance limits (SS, with scan_en free, so that the scan
+# enable tree is seen), or one whose tile clock group was trimmed above. Every repair
+# is followed by a full reroute, which moves the repaired nets again (hence the
+# margins below); a database that misses nothing is left as routed.
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slews 0
+set caps 0
 if {$corner eq "slow"} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 }
-if {$corner eq "fast"} {
-  # The SRAM's clock pins take ECO_MACRO_HOLD_UNCERTAINTY ps of hold uncertainty in place
-  # of the clock's own, so that hold at its inputs is repaired with that much more
-  # margin. The worst hold slack at the SRAMs is printed before and after, to show it.
-  set macro_pins {}
-  set macro_insts {}
+set misses [expr {$hold_wns < 0 || $slews > 0 || $caps > 0 || $trimmed > 0
+                  || ($corner eq "slow" && $setup_wns < 0)}]
+puts [format "ECO at %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations, %d tile trim buffers" \
+  $corner $setup_wns $hold_wns $slews $caps $trimmed]
+set changes_file $::env(RESULTS_DIR)/5_route.changed_$corner
+if {$misses} {
+  # REPAIR
+  # At SS the scan enable tree is repaired for slew with scan_en free, since the case
+  # analysis of function mode hides its nets from repair_design. Setup and hold at SS
+  # follow, and hold alone at FF.
+  global_route -start_incremental
+  if {$corner eq "slow"} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+  }
+  if {$corner eq "fast"} {
+    # The SRAM's clock pins take ECO_MACRO_HOLD_UNCERTAINTY ps of hold uncertainty in place
+    # of the clock's own, so that hold at its inputs is repaired with that much more
+    # margin. The worst hold slack at the SRAMs is printed before and after, to show it.
+    set macro_pins {}
+    set macro_insts {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $::env(ECO_MACRO_MASTER)} {
+        lappend macro_insts [sta::find_instance [$inst getName]]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] eq "CLOCK"} {
+            lappend macro_pins [sta::find_pin [$iterm getName]]
+          }
+        }
+      }
+    }
+    if {[llength $macro_pins] == 0} {
+      error "ECO: no clock pin on a $::env(ECO_MACRO_MASTER)"
+    }
+    proc macro_hold {insts} {
+      set worst 1e9
+      foreach inst $insts {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      return $worst
+    }
+    set before [macro_hold $macro_insts]
+    set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_pins
+    puts [format "ECO: hold uncertainty %s ps at %d SRAM clock pins, worst SRAM hold %.1f ps, was %.1f ps" \
+      $::env(ECO_MACRO_HOLD_UNCERTAINTY) [llength $macro_pins] [macro_hold $macro_insts] $before]
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+  # Cells that the repair left alone keep their place
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(ECO_MACRO_MASTER)} {
-      lappend macro_insts [sta::find_instance [$inst getName]]
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # WIRES OF CHANGED NETS
+  # A net is routed again when its pins changed or when one of its cells moved or was
+  # resized, since its old wires no longer reach the pins. Its old wires go now, so that
+  # the next round extracts no stale wire, and global route gives it new guides.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
       foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "CLOCK"} {
-          lappend macro_pins [sta::find_pin [$iterm getName]]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
         }
       }
     }
   }
-  if {[llength $macro_pins] == 0} {
-    error "ECO: no clock pin on a $::env(ECO_MACRO_MASTER)"
-  }
-  proc macro_hold {insts} {
-    set worst 1e9
-    foreach inst $insts {
-      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $worst} {
-          set worst $slack
-        }
-      }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    return $worst
-  }
-  set before [macro_hold $macro_insts]
-  set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_pins
-  puts [format "ECO: hold uncertainty %s ps at %d SRAM clock pins, worst SRAM hold %.1f ps, was %.1f ps" \
-    $::env(ECO_MACRO_HOLD_UNCERTAINTY) [llength $macro_pins] [macro_hold $macro_insts] $before]
-}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-
-# Cells that the repair left alone keep their place
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# WIRES OF CHANGED NETS
-# A net is routed again when its pins changed or when one of its cells moved or was
-# resized, since its old wires no longer reach the pins. Its old wires go now, so that
-# the next round extracts no stale wire, and global route gives it new guides.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]
-      || [dict get $cells_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed $name $net
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed $name $net
-  }
+  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
+    [dict size $changed] nets to route again"
+  set stream [open $changes_file w]
+  puts $stream [dict size $changed]
+  close $stream
+  global_route -end_incremental
+} else {
+  puts "ECO at $corner: nothing missed, nothing repaired"
+  set stream [open $changes_file w]
+  puts $stream 0
+  close $stream
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
-  [dict size $changed] nets to route again"
-global_route -end_incremental
 write_db $odb
