@@ -149,7 +149,52 @@ Cause: the stage loads the SDC written after the tree, whose port budgets count 
 the register then nearest the mean clock arrival (``-reference_pin
 u_ram_4/write_data_q[16]``); the balance at global route moved the groups again, so
 the reference was no longer near the mean. The run was stopped by hand, and global
-route now reads the SDC again after the balance (commit after ``8940d80``).
+route now reads the SDC again after the balance (commit ``d08e56c``).
+
+Sixth attempt: global route with the SDC read again
+----------------------------------------------------
+
+Global route reads the SDC again after the balance (commit ``d08e56c``), so that the port budgets count from the balanced
+tree's mean. Started at 19:15 from the route stage, ended at 19:49 (``make top-grt``,
+2,076 s, with the placed and tree reports that ``make`` runs again)::
+
+   [INFO FLW-9134] Clock tree: 210 groups at 513.7 to 545.8 ps (target 530 ps), 386 delay buffers dropped, 151 added, 6 rounds.
+   [INFO RSZ-0046] Found 637 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -14.371 | -1488.192 | u_coeff/g_copy[4].dig_sel_q[49]$_DFF_P_/SI
+         640 |       0 |     673 |            0 |    +0.1% |   0.363 |   0.000 | u_coeff/g_copy[5].dig_sel_q[51]$_DFF_P_/SI
+
+The flow's hold repair started from -14.4 ps (against -69.3 ps in the fourth attempt)
+and finished in about five minutes with 673 buffers. The corner rounds then found::
+
+   worst slack min 4.71     (FF)
+   worst slack min 5.46     (SS)
+
+and the stage's reports, one corner a session on global-route parasitics::
+
+   [INFO FLW-9121] Timing at the slow corner: setup WNS 16.3 ps, TNS 0.0 ps, hold WNS 5.5 ps, TNS 0.0 ps.
+   [INFO FLW-9121] Timing at the fast corner: setup WNS 189.7 ps, TNS 0.0 ps, hold WNS 4.7 ps, TNS 0.0 ps.
+   Clock clk: insertion 546.0 ps, skew 45.1 ps over top flops, SRAMs and tile flops (tile clock path 142.1 to 175.9 ps)
+
+with no slew or capacitance violation at SS, and no overflow on any layer (15.68% of
+the routing resource used). This is the first global route of the top that met
+setup, hold, slew and capacitance at once, and detailed routing was started from it.
+
+Trial: routing only the changed nets
+------------------------------------
+
+Beside it, on the routed database of ``moldavite_ffe-eco-2`` (6 threads, a scratch
+session, ``/var/cache/moldavite/diag/eco_incr.tcl``): fillers removed, a slew repair at
+a 45% margin (239 buffers, 460 changed nets whose wires were destroyed), incremental
+global route, then ``detailed_route``. The router kept the other nets' wires (its first
+three passes skip nets that are already routed), unlike the earlier trials, but its
+first pass took 50 minutes and ended with 5,250 violations; the second had reached
+4,088 at 30% when the trial was stopped to free memory for the clean run's detailed
+route. A full reroute takes about 75 minutes on 12 threads, so the ECO keeps it. The
+ECO now acts only on a miss instead (commit ``25cf992``): a round whose database misses
+nothing at its corner changes nothing, and with no changed net the router's result is
+kept without the reroute. On the eco-2 database the SS round found setup -33.3 ps and
+22 slew pins and changed 387 nets; the route step was seen to stop on a missing count
+file and on unrouted nets, and to keep a routed database when nothing changed.
 
 State
 -----
