@@ -154,9 +154,10 @@ route now reads the SDC again after the balance (commit ``d08e56c``).
 Sixth attempt: global route with the SDC read again
 ----------------------------------------------------
 
-Global route reads the SDC again after the balance (commit ``d08e56c``), so that the port budgets count from the balanced
-tree's mean. Started at 19:15 from the route stage, ended at 19:49 (``make top-grt``,
-2,076 s, with the placed and tree reports that ``make`` runs again)::
+Global route reads the SDC again after the balance (commit ``d08e56c``), so that the
+port budgets count from the balanced tree's mean. Started at 19:15 from the route
+stage, ended at 19:49 (``make top-grt``, 2,076 s, with the placed and tree reports
+that ``make`` runs again)::
 
    [INFO FLW-9134] Clock tree: 210 groups at 513.7 to 545.8 ps (target 530 ps), 386 delay buffers dropped, 151 added, 6 rounds.
    [INFO RSZ-0046] Found 637 endpoints with hold violations.
