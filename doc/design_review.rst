@@ -7,7 +7,8 @@ result of that review. Rows DR-12 to DR-15 were found afterwards by working furt
 cases through the plan. Rows DR-16 to DR-19 come from the review of the first routed
 top and the first full sign-off runs (``moldavite_ffe-route-1``, ``moldavite_ffe-eco-1``).
 Rows DR-20 and DR-21 come from the full run and flat timing of the rebuilt top
-(``moldavite_ffe-route-2``). Every row held for the plan and is fixed in the design as
+(``moldavite_ffe-route-2``), and rows DR-22 and DR-23 from the clean rebuild's global
+route (``moldavite_ffe-clean-1``). Every row held for the plan and is fixed in the design as
 described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
 ``+test=`` plusargs of ``tb/moldavite_ffe_tb.sv``, and model tests to
 ``model/test_ffe_model.py`` (``make model``).
@@ -207,5 +208,28 @@ described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
        run of ``moldavite_ffe-route-2`` missed what the ECO had repaired.
      - high
      - The ECO's margins are sized from those moves: slew 30%, setup 30 ps, hold 15 ps,
-       and 30 ps of hold uncertainty at the SRAM clock pins.
-     - ``moldavite_ffe-eco-2``.
+       and 30 ps of hold uncertainty at the SRAM clock pins. The ECO acts only on a
+       miss: a round whose database misses nothing at its corner changes nothing, and
+       with no changed net the router's own result is kept without the reroute.
+     - ``moldavite_ffe-eco-2``; the ECO's decision in ``moldavite_ffe-clean-1``.
+   * - DR-22
+     - The tree builder's four nets under the root each fed 9 to 16 leaf buffers up to
+       150 um away. Such a stage is mostly wire: on a trial global route one took
+       161.2 ps at FF against 36.0 ps for its neighbour, the balance at SS could not
+       even that out at FF, and each new route laid the wires differently. The flow's
+       hold repair at global route started from -69.3 ps and did not converge.
+     - high
+     - Every clock net of the builder's tree is split until its loads lie within 80 um
+       of the driver where the floorplan allows (``TOP_CLOCK_NET_REACH``,
+       ``flow/moldavite_ffe/clock_balance.tcl``).
+     - ``moldavite_ffe-clean-1``, sixth global route: hold repair from -14.4 ps, clock
+       skew 45.1 ps.
+   * - DR-23
+     - The global route stage loads the SDC written after the tree, whose port budgets
+       count from the register then nearest the mean clock arrival. The balance at
+       global route moves the groups again, so the flow repaired hold against a stale
+       reference: 1,900 input paths down to -64.8 ps.
+     - medium
+     - Global route reads the SDC again after the balance
+       (``flow/moldavite_ffe/global_route.tcl``).
+     - ``moldavite_ffe-clean-1``, sixth global route.
