@@ -208,11 +208,11 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 81,401 (die), 43,716 (cells)
    * - ``moldavite_ffe-clean-1``
      - top
-     - clean checkout to the tree; global route stopped three times on tool and flow
-       faults, then stopped in a hold repair that did not converge
-     -
-     -
-     -
-     -
-     -
-     - 81,401 (die)
+     - clean checkout to GDS with the ECO, the project's checks, scan flush, views and
+       full sign-off (SIGNOFF FAIL: clock pin slew at one flop; slack and slew open)
+     - -2.2 (sign-off and flat)
+     - -2.2
+     - +3.6 (sign-off and flat)
+     - 0 (global route)
+     - 0 (router); sign-off DRC pass
+     - 81,401 (die), 43,444 (cells)

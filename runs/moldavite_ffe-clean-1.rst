@@ -197,9 +197,110 @@ kept without the reroute. On the eco-2 database the SS round found setup -33.3 p
 22 slew pins and changed 387 nets; the route step was seen to stop on a missing count
 file and on unrouted nets, and to keep a routed database when nothing changed.
 
+Detailed route
+--------------
+
+``make top-drt`` with 8 router threads, 19:52 to 20:56 (61.5 minutes in the router,
+the rest in the placed, tree and global-route reports that ``make`` writes again).
+Violations after each pass: 9,443, 1,192, 758, 14, 1, 1, 0.
+
+Read on the router's result at FF alone with extracted wires (a scratch session with
+``flow/common/corner_timing.tcl``): setup +188.6 ps, hold -15.4 ps (TNS -176.9 ps), the
+worst at an input port, ``adc_data[337]`` to ``u_ingress/in_data[337]/D``, whose flop is
+clocked 42 ps after the register that the port budget counts from
+(``u_coeff/active[33]``).
+
+ECO and reroute
+---------------
+
+``make top-route`` with 12 router threads, 20:57 to 21:55 (58 minutes, with the reports
+again, the ECO's two rounds, the full reroute and finish). The ECO's own lines::
+
+   before: setup WNS 14.6 ps, hold WNS -17.0 ps at slow
+   ECO: top flops 463.1 to 513.9 ps, tile group 487.4 ps, -1.1 ps from the middle
+   ECO at slow: setup WNS 14.6 ps, hold WNS -17.0 ps, 11 slew and 0 capacitance violations, 0 tile trim buffers
+   ECO: 327 cells added, 686 nets to route again
+   before: setup WNS 190.0 ps, hold WNS -33.8 ps at fast
+   ECO: hold uncertainty 30 ps at 5 SRAM clock pins, worst SRAM hold -39.0 ps, was -19.0 ps
+   [INFO RSZ-0032] Inserted 4735 hold buffers.
+   ECO: 5049 cells added, 9754 nets to route again
+   ECO route: 10440 nets changed; wires of 34637 nets removed
+
+The routed clock came out faster than global route had it (top flops at 463.1 to
+513.9 ps at SS on extracted wires, against 507.7 to 546.0 ps), and the tile trunk
+needed no trim (-1.1 ps from the middle). The FF round's -33.8 ps is read on the SS
+round's output, in which the 686 changed nets had no wires yet; on the router's own
+result the same corner read -15.4 ps. The FF round therefore repairs more hold than
+the routed database needs (4,735 buffers with the 15 ps margin): a weakness of the ECO,
+listed. The reroute's passes: 10,237, 1,194, 712, 14, 5, 5, 0 violations.
+
+The project's checks, scan flush and views
+-------------------------------------------
+
+On the final database (``make top-checks``, ``make scan-flush-top``, ``make views``)::
+
+   Flat timing at slow: setup WNS -2.2 ps, TNS -2.2 ps, hold WNS 29.2 ps, TNS 0.0 ps
+   Flat timing at fast: setup WNS 178.4 ps, TNS 0.0 ps, hold WNS 3.6 ps, TNS 0.0 ps
+   Flat clock PASS: latest 523.2 ps (limit 595 ps), skew 58.4 ps (limit 100 ps)
+   Feeder fanout PASS: at most 2 loads (limit 24)
+   VT share PASS: SLVT 0.0% of 43444 cells, limit 25%
+   Channels PASS: widest 9.870 um (limit 10 um)
+   Top floorplan check PASS
+   Top checks FAIL: flat_timing_slow
+   SCAN FLUSH PASS
+
+The views were built (``make views``, 27 minutes, the LEF's pins matching the
+netlist's ports at both levels). The first pass of the checks was run beside ``make
+views``, which deletes and writes the tile's views again, and four of its checks
+stopped on a missing tile view; they were run again afterwards with the figures above.
+``make views`` also had ORFS run the tile's finish again, which wrote the tile's GDS
+anew: see the sign-off below.
+
+Sign-off
+--------
+
+``signoff run signoff/moldavite_ffe.toml -j 8 --record`` (51 minutes), the second
+start; the first was stopped when ``make views`` rewrote the tile views under it::
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_multiples/g_copy[2].pos_q[95]$_DFF_P_/D 0.3247 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.00217 ns (at least 0), u_core_reset_sync/stage[1]$_DFF_PN0_/QN to u_multiples/u_history_gate/u_icg_1/ENA; 1 of 14004 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 83.026 ps (at most 60), u_core_reset_sync/stage[1]$_DFF_PN0_/CLK; 1 of 5158 pins over
+   PASS  lvs          7 of 7 items passed           (0 shorts, 0 of 44913 nets open)
+   PASS  ir           2 of 2 items passed           (VDD 1.3284 %, VSS 1.6573 %, at most 2.5)
+   PASS  drc          3 of 3 items passed           (173 of 861 windows; 86963 stock markers in 18 rules)
+   FAIL  levels       0 of 1 items passed
+           fail ffe_tile: no run of its own has judged this GDS
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row moldavite_ffe:record: remove the row
+   SIGNOFF FAIL moldavite_ffe (not signed off): 24 passed; failed: clocks, levels, record; open: slack, electrical
+
+Hold is met at every corner (+3.6 ps at FF, +16.2 ps at TT, +29.2 ps at SS), setup at
+TT and FF by 136.2 and 186.6 ps, and the port registers lie within 27.7 ps of the mean
+arrival at SS (limit 50). ``levels`` failed because the tile's GDS had been written
+again by ``make views`` after the tile's own sign-off (same database, new file), so no
+tile run had judged it; for the same reason the top's power left the tiles out (61.7
+mW, against 148.9 mW in ``moldavite_ffe-route-2``, whose tile power was 8 times
+10.94 mW). ``record`` asked for the pending row of the missing record to go, which it
+did. The tile's sign-off was then run again on the GDS as it now is, and the top's
+after it (below, when done).
+
+The three misses share a cause in one place for two of them. The core reset
+synchronizer's second stage, ``u_core_reset_sync/stage[1]``, lies at the die's south
+edge (99.8, 1.6 um). The tree builder grouped it with five capture-unit flops 80 um
+north, and the group's last delay buffer, a BUFx4 at (103.9, 81.0), drives all six: the
+flop's clock comes late and slow (83.0 ps at TT), and its output, the synchronized
+reset, crosses the die to the history clock gate in the north, where setup misses by
+2.2 ps. The split of long clock nets runs before the balance, with a reach of 80 um,
+and this net lay at its limit. The slew pin is on a multiples net that the ECO's full
+reroute laid again.
+
 State
 -----
 
-The clean clone keeps the tile's results (signed off) and the top's results up to the
-tree, valid for the next run as long as their inputs do not change. Stage times so far:
-tile 88 minutes; top synthesis, floorplan, placement and tree 28 minutes.
+Stage times, from ``/var/cache/moldavite/clean/times.txt``: tile 88 minutes (earlier);
+top synthesis to placement 15, tree 10, global route 25 (with the reports ``make``
+runs again, 35), detailed route 66, ECO, reroute and finish 58, checks, scan flush and
+views about 30 side by side, sign-off 51.

@@ -12,3 +12,22 @@ ffe_tile,setup_slack_ns,0.088253
 ffe_tile,synth_cells,22767
 ffe_tile,timed_endpoints,3848
 ffe_tile,wire_length_um,116992
+moldavite_ffe,bench_cycles,3402
+moldavite_ffe,bench_latency_cycles,6
+moldavite_ffe,bench_pattern_symbols_per_cycle,53.125
+moldavite_ffe,bench_symbols_per_cycle,64
+moldavite_ffe,bench_workload_end_ns,3402
+moldavite_ffe,bench_workload_start_ns,316
+moldavite_ffe,cell_area_um2,5683.58
+moldavite_ffe,core_area_um2,80077.1
+moldavite_ffe,die_area_um2,81401.3
+moldavite_ffe,excepted_endpoints,4350
+moldavite_ffe,exceptions,16
+moldavite_ffe,hold_slack_ns,0.003643
+moldavite_ffe,max_delays_ns,1
+moldavite_ffe,period_ns,1
+moldavite_ffe,power_mw,61.6751
+moldavite_ffe,setup_slack_ns,-0.00217
+moldavite_ffe,synth_cells,28245
+moldavite_ffe,timed_endpoints,28507
+moldavite_ffe,wire_length_um,541297

@@ -9,27 +9,23 @@ through a request/acknowledge register port on its own clock. The block is built
 ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 `moldavite_ffe`.
 
-![Routed top level, moldavite_ffe-route-2](doc/images/moldavite_ffe_routed.png)
+![Routed top level, moldavite_ffe-clean-1](doc/images/moldavite_ffe_routed.png)
 
 **Status: not signed off.** The tile `ffe_tile` is signed off: its full run gives
 SIGNOFF PASS with its own testbench (`ffe_tile-bench-1`), and a rebuild from a clean
-checkout gave SIGNOFF PASS again with the same figures, netlist and abstract
-(`ffe_tile-clean-1`, commit `a3f5720`). The top `moldavite_ffe` is not signed off. Its
-full sign-off run on the rebuilt top (`moldavite_ffe-route-2`) passes 24 checks,
-DRC, LVS and IR among them, and misses setup at SS by 9.1 ps, hold at FF by 12.9 ps at
-an SRAM write enable, and the slew limit at 26 pins. A second ECO of that top with
-wider margins (`moldavite_ffe-eco-2`) met every SRAM input's hold (hold -1.5 ps at one
-input port) but missed setup by 33.3 ps and slew at 22 pins. In all three attempts the
-ECO repaired the misses on extracted wires and the full reroute that the router forces
-after an ECO moved the long nets again (the worst, after the reroute, runs over twice
-its span); the next attempt routes critical nets first and bounds repaired nets'
-length. Flat timing also finds a tile input reached at a 620 ps transition, which the
-tile's scalar view hid; the views now carry a 100 ps input transition limit, which
-takes effect in the clean rebuild. That rebuild (`moldavite_ffe-clean-1`) stopped three times at the top's global route
-on faults now fixed in the flow; the fourth attempt was stopped in a hold repair that
-did not converge, with slew misses in the multiples' part of the spine to be read
-first. Every open item is listed in
-`signoff/pending`. The RTL is frozen at commit `40244ea`, and release 1.0 is not cut.
+checkout gave SIGNOFF PASS again with the same figures (`ffe_tile-clean-1`). The top
+`moldavite_ffe` is not signed off. Its clean rebuild (`moldavite_ffe-clean-1`, flow at
+commit `25cf992`) took the top from a clean clone through the tree, global and detailed
+route, the ECO and GDS, with two fixes found on the way: the clock tree's long upper
+nets are split, and global route reads the port budgets again after its clock balance.
+Its full sign-off run passes 24 checks, DRC, LVS, IR and hold at every corner among
+them, and misses three things by small margins: setup at SS by 2.2 ps at one of 14,004
+endpoints, the slew limit at one pin (324.7 ps against 320), and the clock pin slew
+at TT at one flop (83.0 ps against 60), the core reset synchronizer, whose clock comes
+through 80 um of wire from a delay buffer and which also launches the setup path.
+Flat timing over both netlists gives the same setup miss and meets hold. Every open
+item is listed in `signoff/pending` with its cause and next step. The RTL is frozen at
+commit `40244ea`, and release 1.0 is not cut.
 
 ## Targets and results
 
@@ -38,8 +34,8 @@ sign-off run unless the run says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 64 symbols a cycle | 64 | top bench `workload`, in `moldavite_ffe-route-1` |
-| Latency, sample port to decision port | at most 10 cycles, equal for every symbol | 6 for every symbol | top bench `workload`, in `moldavite_ffe-route-1` |
+| Throughput | 64 symbols a cycle | 64 | top bench `workload`, in `moldavite_ffe-clean-1` |
+| Latency, sample port to decision port | at most 10 cycles, equal for every symbol | 6 for every symbol | top bench `workload`, in `moldavite_ffe-clean-1` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `ffe_tile-bench-1` |
 | Tile setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | not negative | +88.3 ps | `ffe_tile-bench-1` |
 | Tile hold at FF, 10 ps uncertainty | not negative | +18.0 ps | `ffe_tile-bench-1` |
@@ -50,26 +46,27 @@ sign-off run unless the run says otherwise.
 | Tile utilization | 58% | 58.07% | `ffe_tile-route-2` |
 | Tile static IR drop | 0.5% | 0.260% | `ffe_tile-bench-1` |
 | Tile cells at first synthesis | nearest 24,000 with 7 to 11 taps | 22,767 at 9 taps | `ffe_tile-taps-1` |
-| Top outline | 80,600 to 82,200 um2 | 81,401 um2 (201.744 by 403.488 um) | `moldavite_ffe-route-2` |
-| Top routing | no violation | 0 after detailed route and after the ECO's reroute | `moldavite_ffe-route-2` |
-| Top setup at SS and hold at FF | not negative | sign-off: setup -9.1 ps, hold -12.9 ps at an SRAM write enable; after a second ECO, setup -33.3 ps, hold -1.5 ps | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
-| Top setup and hold, flat over both netlists | not negative | setup -41.4 ps at SS (TNS -50.5 ps), hold -12.9 ps at FF (TNS -18.3 ps); FAIL. After a second ECO: setup -39.8 ps, hold -11.0 ps | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
-| Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | 513.7 ps latest flop, with the tile trunk trimmed from measured arrivals | `moldavite_ffe-route-2` |
-| Clock skew over every core flop, tiles included, flat | at most 100 ps | 70.2 ps over 12,124 clock pins | `moldavite_ffe-route-2` |
-| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads on 6,896 nets | `moldavite_ffe-route-2` |
-| Top static IR drop | 2.5% | VDD 1.60%, VSS 1.75% with 40 bumps a rail | `moldavite_ffe-route-2` (sign-off) |
-| Top DRC and LVS | clean | DRC pass on the windows that `signoff` draws; LVS 0 shorts, 0 opens of 40,870 nets | `moldavite_ffe-route-2` (sign-off) |
-| Top slew | at most 320 ps | 26 pins over at SS, worst 374.8 ps; after a second ECO 22 pins, worst 358.2 ps | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
-| SLVT share | at most 25% a level | tile 0%, top 0% of 39,405 cells | `ffe_tile-route-2`, `moldavite_ffe-route-2` |
-| Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-route-2` |
-| Scan flush, 24 top chains | every chain passes | SCAN FLUSH PASS after the nets named after ports were renamed (8 of 24 before) | `moldavite_ffe-route-2` |
-| Top floorplan check (outline, macros, layers, chains and their tails) | pass | PASS, with the 16 tile chains traced through their tails | `moldavite_ffe-route-2`, `moldavite_ffe-eco-2` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, again from a clean checkout; top FAIL, 24 checks passed, slack and slew open | `ffe_tile-bench-1`, `ffe_tile-clean-1`, `moldavite_ffe-route-2` |
+| Top outline | 80,600 to 82,200 um2 | 81,401 um2 (201.744 by 403.488 um) | `moldavite_ffe-clean-1` |
+| Top routing | no violation | 0 after detailed route and after the ECO's reroute | `moldavite_ffe-clean-1` |
+| Top setup at SS and hold at FF | not negative | sign-off: setup -2.2 ps at one of 14,004 endpoints (`u_core_reset_sync/stage[1]` to `u_multiples/u_history_gate/u_icg_1/ENA`), hold +3.6 ps | `moldavite_ffe-clean-1` |
+| Top setup and hold, flat over both netlists | not negative | setup -2.2 ps at SS (the same path), hold +3.6 ps at FF; FAIL | `moldavite_ffe-clean-1` |
+| Clock insertion, `clk` pin to any flop, 5% OCV, flat | at most 595 ps | 523.2 ps latest flop at SS | `moldavite_ffe-clean-1` |
+| Clock skew over every core flop, tiles included, flat | at most 100 ps | 58.4 ps at SS | `moldavite_ffe-clean-1` |
+| Fanout of digit-select and multiple registers after routing | at most 24 loads | at most 2 loads | `moldavite_ffe-clean-1` |
+| Top static IR drop | 2.5% | VDD 1.33%, VSS 1.66% with 40 bumps a rail | `moldavite_ffe-clean-1` (sign-off) |
+| Top DRC and LVS | clean | DRC pass on the windows that `signoff` draws; LVS 0 shorts, 0 opens of 44,913 nets | `moldavite_ffe-clean-1` (sign-off) |
+| Top slew | at most 320 ps | one pin over at SS, 324.7 ps (`u_multiples/g_copy[2].pos_q[95]/D`) | `moldavite_ffe-clean-1` |
+| Clock pin slew at TT | at most 60 ps | one pin over, 83.0 ps (`u_core_reset_sync/stage[1]/CLK`) | `moldavite_ffe-clean-1` (sign-off) |
+| SLVT share | at most 25% a level | tile 0%, top 0% of 43,444 cells | `ffe_tile-route-2`, `moldavite_ffe-clean-1` |
+| Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-clean-1` |
+| Scan flush, 24 top chains | every chain passes | SCAN FLUSH PASS | `moldavite_ffe-clean-1` |
+| Top floorplan check (outline, macros, layers, chains and their tails) | pass | PASS | `moldavite_ffe-clean-1` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, again from a clean checkout; top FAIL, 24 checks passed, clock pin slew missed, slack and slew open | `ffe_tile-bench-1`, `ffe_tile-clean-1`, `moldavite_ffe-clean-1` |
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
-top in `moldavite_ffe-route-2`), as `signoff` draws them, and treats its black-box
+top in `moldavite_ffe-clean-1`), as `signoff` draws them, and treats its black-box
 SRAMs by their LEF pins. It leaves out the markers of rules that stock blocks break
-too (86,819 markers in 19 rules at the top), as the requirement allows for ASAP7.
+too (86,963 markers in 18 rules at the top), as the requirement allows for ASAP7.
 
 ## Building
 
@@ -86,17 +83,18 @@ through global placement with the flow's own checks and a scan flush, and runs
 sign-off's early checks on both levels (the top on its synthesized netlist). The steps
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
-HOME passed all 8 steps in 14 minutes on 7 cores, at commit `0bf2761`, while other runs used the remaining cores; the commits after it change only records and documents.
+HOME passed all 8 steps in 14 minutes on 7 cores, at commit `25cf992`, while other runs used the remaining cores; the commits after it change only records and documents.
 
 `make signoff` builds both levels, with the top's ECO, runs the project's checks,
 writes the hand-off views and runs sign-off on both levels, adding each level's row to
-`runs/signoff.csv`. It has not yet run end to end from a clean checkout: a clean
-clone rebuilt the tile to SIGNOFF PASS in 88 minutes (`ffe_tile-clean-1`); its top
-reached global route, stopped there three times on faults now fixed, and a fourth
-attempt was stopped in a hold repair that did not converge (`moldavite_ffe-clean-1`). The top's figures above come from databases that were
-rebuilt stage by stage on this machine (`moldavite_ffe-route-2`) and from a trial of
-the ECO on a copy of it (`moldavite_ffe-eco-2`). `make top-drt` stops a run after
-the top's detailed route, so that it can be taken up again at the ECO.
+`runs/signoff.csv`. Its stages ran from a clean clone (`ffe_tile-clean-1`,
+`moldavite_ffe-clean-1`), each stage fixed where it failed and taken up again from
+there by the stage stamps, so not as one uninterrupted `make signoff`: the tile in 88
+minutes to SIGNOFF PASS; the top's tree and global route in 35 minutes, detailed route
+in 66, the ECO with its full reroute and finish in 58, the project's checks, scan flush
+and views in about 30, and sign-off in 51. The top's figures above come from that run.
+`make top-drt` stops a run after the top's detailed route, so that it can be taken up
+again at the ECO.
 
 | Target | What it builds |
 |---|---|
