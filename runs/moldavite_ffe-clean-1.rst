@@ -287,7 +287,7 @@ mW, against 148.9 mW in ``moldavite_ffe-route-2``, whose tile power was 8 times
 did. The tile's sign-off was then run again on the GDS as it now is, and the top's
 after it (below, when done).
 
-The three misses share a cause in one place for two of them. The core reset
+Two of the three misses have one cause. The core reset
 synchronizer's second stage, ``u_core_reset_sync/stage[1]``, lies at the die's south
 edge (99.8, 1.6 um). The tree builder grouped it with five capture-unit flops 80 um
 north, and the group's last delay buffer, a BUFx4 at (103.9, 81.0), drives all six: the
@@ -300,7 +300,8 @@ reroute laid again.
 State
 -----
 
-Stage times, from ``/var/cache/moldavite/clean/times.txt``: tile 88 minutes (earlier);
-top synthesis to placement 15, tree 10, global route 25 (with the reports ``make``
-runs again, 35), detailed route 66, ECO, reroute and finish 58, checks, scan flush and
-views about 30 side by side, sign-off 51.
+Stage times, from the flow's logs and ``/var/cache/moldavite/clean/times.txt``: tile 88
+minutes (earlier, ``ffe_tile-clean-1``); top synthesis to placement 15 (earlier); tree 9
+(the rerun at 18:44); global route 35 with the reports that ``make`` writes again;
+detailed route 66; ECO, reroute and finish 58; checks, scan flush and views about 30,
+side by side; sign-off 51.
