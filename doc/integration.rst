@@ -143,13 +143,14 @@ The skew over all of them is 84.9 ps. The earliest pin is
 ``u_egress/out_err_sign[20]`` and the latest a T1 valid flop in ``u_tile_2``. Inside a
 tile the latest flop is 203.7 ps after the tile's clock pin at SS (``ffe_tile-route-2``).
 
-These figures are of ``moldavite_ffe-eco-1``. On the rebuilt top of
-``moldavite_ffe-route-2`` the ECO read the top's ``clk`` flops at 440.5 to 505.3 ps on
-extracted wires at SS and trimmed the tile trunk by one delay buffer (28.7 ps), which
-brings the tiles' group to 2.1 ps from the middle of that range. The flat check of that
-database gives the latest flop at 513.7 ps and a skew of 70.2 ps over all 12,124 clock
-pins, the earliest at ``u_ram_0/write_data_q[19]`` (443.5 ps) and the latest a T1 valid
-flop in ``u_tile_4``. No insertion has been measured at FF.
+These figures are of ``moldavite_ffe-eco-1``. On the clean rebuild of
+``moldavite_ffe-clean-1``, the figures to integrate against, the flat check gives the
+latest flop at 523.2 ps and a skew of 58.4 ps over all clock pins at SS. Sign-off's
+mean arrival at the top's ``clk`` registers, from which the port budgets count, is
+461.0 ps at SS, 357.4 ps at TT and 298.5 ps at FF, and every port register lies within
+27.7, 19.1 and 15.0 ps of it at those corners (``cfg_clk``: 167.3, 128.6 and 106.9 ps,
+within 70.1, 54.7 and 46.0 ps). The earliest and latest flop at FF were not measured on
+their own.
 
 Latency
 -------
@@ -301,9 +302,9 @@ With the bump plan above, the static drop is:
      - Run
    * - Top grid
      - 2.5%
-     - 1.60%
-     - 1.75%
-     - sign-off of ``moldavite_ffe-route-2``
+     - 1.33%
+     - 1.66%
+     - sign-off of ``moldavite_ffe-clean-1``
    * - Inside a tile
      - 0.5%
      - 0.247%
@@ -311,15 +312,15 @@ With the bump plan above, the static drop is:
      - ``ffe_tile-route-2``
    * - Sum
      - 3%
-     - 1.85%
-     - 1.97%
+     - 1.58%
+     - 1.88%
      -
 
 The top's analysis takes 5 mW for each SRAM, as the requirement sets. With VSS fed by 32
 bumps instead of 40 the top's VSS drop was 2.52% (``moldavite_ffe-route-1``). The
 earlier top of ``moldavite_ffe-eco-1`` read 2.24% and 2.35% with the same bump plan;
 the difference was not analysed. The trial ``moldavite_ffe-eco-2`` read 1.56% and
-1.73%.
+1.73%, and the rebuilt top of ``moldavite_ffe-route-2`` 1.60% and 1.75%.
 
 SRAM views
 ----------
@@ -468,11 +469,14 @@ Open items
 The block is not signed off. ``signoff/pending`` lists every open item with its figure.
 For integration these matter most:
 
-- The tile is signed off (``ffe_tile-bench-1``). The top was rebuilt with its fixes
-  (``moldavite_ffe-route-2``) and routed through its ECO, but has had no sign-off run
-  on that database. Its last full run gave SIGNOFF FAIL (``moldavite_ffe-route-1``).
-- Clock insertion at FF and the mean arrival at the port registers alone, from which the
-  port delays count, have not been measured.
+- The tile is signed off (``ffe_tile-bench-1``, again from a clean checkout in
+  ``ffe_tile-clean-1``). The top's clean rebuild (``moldavite_ffe-clean-1``) gave
+  SIGNOFF FAIL: setup at SS misses by 2.2 ps at one endpoint, one pin misses the slew
+  limit (324.7 ps against 320), and one flop's clock pin misses the clock slew limit
+  at TT (83.0 ps against 60), the core reset synchronizer's second stage. Hold is met
+  at every corner.
+- The earliest and latest flop at FF have not been measured on their own; the mean
+  arrival at each corner has (above).
 - Power in shift mode has not been measured, and the block's power has no split between
   tiles, SRAMs and top cells in a run record.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.
