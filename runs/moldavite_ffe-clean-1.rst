@@ -287,6 +287,29 @@ mW, against 148.9 mW in ``moldavite_ffe-route-2``, whose tile power was 8 times
 did. The tile's sign-off was then run again on the GDS as it now is, and the top's
 after it (below, when done).
 
+.. list-table:: Worst slack of the top timed with the tile's Liberty views (sign-off) and flat over both netlists (``make top-checks``), in ps
+   :header-rows: 1
+
+   * - Corner
+     - Setup, sign-off
+     - Setup, flat
+     - Hold, sign-off
+     - Hold, flat
+   * - SS
+     - -2.2
+     - -2.2
+     - +29.2
+     - +29.2
+   * - FF
+     - +186.6
+     - +178.4
+     - +3.6
+     - +3.6
+
+The two agree at the worst setup and the worst hold; the flat setup at FF is 8.2 ps
+lower, on paths that the scalar view of a tile input does not time with the input's
+own edge.
+
 Two of the three misses have one cause. The core reset
 synchronizer's second stage, ``u_core_reset_sync/stage[1]``, lies at the die's south
 edge (99.8, 1.6 um). The tree builder grouped it with five capture-unit flops 80 um
