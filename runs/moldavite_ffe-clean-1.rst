@@ -307,8 +307,7 @@ after it (below, when done).
      - +3.6
 
 The two agree at the worst setup and the worst hold; the flat setup at FF is 8.2 ps
-lower, on paths that the scalar view of a tile input does not time with the input's
-own edge.
+lower, a difference that was not analysed (setup at FF has 178 ps to spare).
 
 Two of the three misses have one cause. The core reset
 synchronizer's second stage, ``u_core_reset_sync/stage[1]``, lies at the die's south
