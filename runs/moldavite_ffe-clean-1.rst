@@ -319,6 +319,31 @@ reset, crosses the die to the history clock gate in the north, where setup misse
 and this net lay at its limit. The slew pin is on a multiples net that the ECO's full
 reroute laid again.
 
+Trial: a second ECO round
+-------------------------
+
+On a copy of the final database (``/var/cache/moldavite/eco4``, 6 threads), the ECO's
+two rounds and full reroute were run once more, with the routed top as their start::
+
+   ECO at slow: setup WNS -2.2 ps, hold WNS 24.9 ps, 1 slew and 0 capacitance violations, 0 tile trim buffers
+   ECO: 132 cells added, 269 nets to route again
+   ECO at fast: setup WNS 195.3 ps, hold WNS -20.4 ps, 0 slew and 0 capacitance violations, 0 tile trim buffers
+   [INFO RSZ-0032] Inserted 183 hold buffers.
+   ECO route: 627 nets changed; wires of 44580 nets removed
+
+and then timed one corner a session on extracted wires::
+
+   [INFO FLW-9121] Timing at the slow corner: setup WNS 9.1 ps, TNS 0.0 ps, hold WNS 30.0 ps, TNS 0.0 ps.
+   [INFO FLW-9121] Timing at the fast corner: setup WNS 196.3 ps, TNS 0.0 ps, hold WNS 7.6 ps, TNS 0.0 ps.
+   place8124/A                           320.00  321.66   -1.66 (VIOLATED)
+   u_multiples/_2892_/C                  320.00  321.20   -1.20 (VIOLATED)
+
+The second round met setup and hold but its reroute left two other pins just over the
+slew limit, and it cannot touch the clock pin slew at the reset synchronizer, which is
+a clock net. It was not signed off and is not the flow. It confirms the pattern of the
+earlier runs: the full reroute after any ECO moves slews and slacks by a few percent,
+so repeated rounds trade one small miss for another.
+
 State
 -----
 
