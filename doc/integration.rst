@@ -280,8 +280,8 @@ is high in 425 cycles of 512.
      - ``ffe_tile-bench-1``
    * - Function
      - whole block
-     - 148.9 mW
-     - sign-off of ``moldavite_ffe-route-2``
+     - 149.2 mW
+     - sign-off of ``moldavite_ffe-clean-1``
    * - Shift
      - whole block
      - not measured

@@ -260,7 +260,8 @@ Sign-off
 --------
 
 ``signoff run signoff/moldavite_ffe.toml -j 8 --record`` (51 minutes), the second
-start; the first was stopped when ``make views`` rewrote the tile views under it::
+start; the first was stopped when ``make views`` rewrote the tile views under it. The
+second start's lines::
 
    OPEN  electrical   11 of 13 items passed
            fail slew/func/SS: 1 pins over; worst u_multiples/g_copy[2].pos_q[95]$_DFF_P_/D 0.3247 ns (at most 0.32)
@@ -284,8 +285,21 @@ again by ``make views`` after the tile's own sign-off (same database, new file),
 tile run had judged it; for the same reason the top's power left the tiles out (61.7
 mW, against 148.9 mW in ``moldavite_ffe-route-2``, whose tile power was 8 times
 10.94 mW). ``record`` asked for the pending row of the missing record to go, which it
-did. The tile's sign-off was then run again on the GDS as it now is, and the top's
-after it (below, when done).
+did. The tile's sign-off was then run again on the GDS as it now is (SIGNOFF PASS, 26
+checks, the same figures, 18 minutes), and the top's after it (44 minutes, ``-j 10``),
+whose result is the run's::
+
+   PASS  levels       1 of 1 items passed
+   PASS  power        4 of 4 items passed         (149.18 mW)
+   FAIL  clocks       14 of 16 items passed       (83.026 ps at u_core_reset_sync/stage[1]$_DFF_PN0_/CLK)
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row moldavite_ffe:record: remove the row
+   SIGNOFF FAIL moldavite_ffe (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
+
+with every other figure as in the second start. The clone's checkout still held the
+pending list from before this record (with the ``record`` row, and without a row for the
+clock pin slew), which the repository's list now corrects: the rows it recorded are in
+``runs/signoff.csv``, and the clock pin slew is listed as ``moldavite_ffe:clocks``.
 
 .. list-table:: Worst slack of the top timed with the tile's Liberty views (sign-off) and flat over both netlists (``make top-checks``), in ps
    :header-rows: 1
@@ -351,4 +365,4 @@ Stage times, from the flow's logs and ``/var/cache/moldavite/clean/times.txt``: 
 minutes (earlier, ``ffe_tile-clean-1``); top synthesis to placement 15 (earlier); tree 9
 (the rerun at 18:44); global route 35 with the reports that ``make`` writes again;
 detailed route 66; ECO, reroute and finish 58; checks, scan flush and views about 30,
-side by side; sign-off 51.
+side by side; sign-off 51, and 44 for its third start after the tile's 18.

@@ -26,7 +26,7 @@ moldavite_ffe,exceptions,16
 moldavite_ffe,hold_slack_ns,0.003643
 moldavite_ffe,max_delays_ns,1
 moldavite_ffe,period_ns,1
-moldavite_ffe,power_mw,61.6751
+moldavite_ffe,power_mw,149.181
 moldavite_ffe,setup_slack_ns,-0.00217
 moldavite_ffe,synth_cells,28245
 moldavite_ffe,timed_endpoints,28507

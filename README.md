@@ -18,7 +18,7 @@ checkout gave SIGNOFF PASS again with the same figures (`ffe_tile-clean-1`). The
 commit `25cf992`) took the top from a clean clone through the tree, global and detailed
 route, the ECO and GDS, with two fixes found on the way: the clock tree's long upper
 nets are split, and global route reads the port budgets again after its clock balance.
-Its full sign-off run passes 24 checks, DRC, LVS, IR and hold at every corner among
+Its full sign-off run passes 25 checks, DRC, LVS, IR and hold at every corner among
 them, and misses three things by small margins: setup at SS by 2.2 ps at one of 14,004
 endpoints, the slew limit at one pin (324.7 ps against 320), and the clock pin slew
 at TT at one flop (83.0 ps against 60), the core reset synchronizer, whose clock comes
@@ -61,7 +61,7 @@ sign-off run unless the run says otherwise.
 | Plain channels between tiles | at most 10 um | 9.87 um | `moldavite_ffe-clean-1` |
 | Scan flush, 24 top chains | every chain passes | SCAN FLUSH PASS | `moldavite_ffe-clean-1` |
 | Top floorplan check (outline, macros, layers, chains and their tails) | pass | PASS | `moldavite_ffe-clean-1` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, again from a clean checkout; top FAIL, 24 checks passed, clock pin slew missed, slack and slew open | `ffe_tile-bench-1`, `ffe_tile-clean-1`, `moldavite_ffe-clean-1` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, again from a clean checkout; top FAIL, 25 checks passed, clock pin slew missed, slack and slew open | `ffe_tile-bench-1`, `ffe_tile-clean-1`, `moldavite_ffe-clean-1` |
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows (173 of 861 at the
 top in `moldavite_ffe-clean-1`), as `signoff` draws them, and treats its black-box
@@ -92,7 +92,8 @@ writes the hand-off views and runs sign-off on both levels, adding each level's 
 there by the stage stamps, so not as one uninterrupted `make signoff`: the tile in 88
 minutes to SIGNOFF PASS; the top's tree and global route in 35 minutes, detailed route
 in 66, the ECO with its full reroute and finish in 58, the project's checks, scan flush
-and views in about 30, and sign-off in 51. The top's figures above come from that run.
+and views in about 30, and sign-off in 44 (its third start, after the tile's own sign-off had been run again on a
+GDS that `make views` had written anew). The top's figures above come from that run.
 `make top-drt` stops a run after the top's detailed route, so that it can be taken up
 again at the ECO.
 
