@@ -91,11 +91,11 @@ writes the hand-off views and runs sign-off on both levels, adding each level's 
 `moldavite_ffe-clean-1`), each stage fixed where it failed and taken up again from
 there by the stage stamps, so not as one uninterrupted `make signoff`: the tile in 88
 minutes to SIGNOFF PASS; the top's tree and global route in 35 minutes, detailed route
-in 66, the ECO with its full reroute and finish in 58, the project's checks, scan flush
-and views in about 30, and sign-off in 44 (its third start, after the tile's own sign-off had been run again on a
-GDS that `make views` had written anew). The top's figures above come from that run.
-`make top-drt` stops a run after the top's detailed route, so that it can be taken up
-again at the ECO.
+in 66, the ECO with its full reroute and finish in 58, the project's checks, scan
+flush and views in about 30, and sign-off in 44 (its third start, after the tile's own
+sign-off had been run again on a GDS that `make views` had written anew). The top's
+figures above come from that run. `make top-drt` stops a run after the top's detailed
+route, so that it can be taken up again at the ECO.
 
 | Target | What it builds |
 |---|---|
