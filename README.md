@@ -90,7 +90,7 @@ writes the hand-off views and runs sign-off on both levels, adding each level's 
 `runs/signoff.csv`. Its stages ran from a clean clone (`ffe_tile-clean-1`,
 `moldavite_ffe-clean-1`), each stage fixed where it failed and taken up again from
 there by the stage stamps, so not as one uninterrupted `make signoff`: the tile in 88
-minutes to SIGNOFF PASS; the top's tree and global route in 35 minutes, detailed route
+minutes to SIGNOFF PASS; the top's tree in 9 minutes, global route in 35, detailed route
 in 66, the ECO with its full reroute and finish in 58, the project's checks, scan
 flush and views in about 30, and sign-off in 44 (its third start, after the tile's own
 sign-off had been run again on a GDS that `make views` had written anew). The top's
