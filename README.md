@@ -83,7 +83,7 @@ through global placement with the flow's own checks and a scan flush, and runs
 sign-off's early checks on both levels (the top on its synthesized netlist). The steps
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
-HOME passed all 8 steps in 14 minutes on 7 cores, at commit `25cf992`, while other runs used the remaining cores; the commits after it change only records and documents.
+HOME passed all 8 steps in 13 minutes on 14 cores, at commit `e7b2f2c`; the commits after it change only records and documents.
 
 `make signoff` builds both levels, with the top's ECO, runs the project's checks,
 writes the hand-off views and runs sign-off on both levels, adding each level's row to
