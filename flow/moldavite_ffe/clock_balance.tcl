@@ -167,6 +167,7 @@ proc balance_clock {prefix rounds refresh} {
   set tolerance $::env(TOP_CLOCK_TOLERANCE)
   set step $::env(TOP_CLOCK_DELAY_STEP)
   set delay_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_BUFFER)] 0]
+  set drive_cell [lindex [get_lib_cells */$::env(TOP_TILE_CLOCK_BUFFER)] 0]
   set dropped 0
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -192,9 +193,30 @@ proc balance_clock {prefix rounds refresh} {
         }
       } elseif {$arrival < $target - $tolerance} {
         set net [sta::find_net [[[lindex $pins 0] getNet] getName]]
+        set count [expr {max(1, int(($target - $arrival) / $step))}]
+        # Sinks fed straight from a net that also feeds others get a clock buffer of the
+        # tree's size at their centre first, and the delay buffers go ahead of it. A delay
+        # buffer in its place, at one sink, drove the core reset synchronizer 80 um away
+        # at 83 ps of clock slew at TT (moldavite_ffe-clean-1).
+        if {[llength $pins] > 1} {
+          set cx 0.0
+          set cy 0.0
+          foreach pin $pins {
+            lassign [$pin getAvgXY] found x y
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+          }
+          lassign [beside_blocks [expr {$cx / [llength $pins]}] [expr {$cy / [llength $pins]}] \
+            [block_boxes $block] [expr {6 * $dbu}]] cx cy
+          set drive [insert_buffer -buffer_cell $drive_cell -net $net \
+            -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] \
+            -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name $prefix]
+          set pins [list [[sta::sta_to_db_inst $drive] findITerm A]]
+          incr added
+          incr count -1
+        }
         lassign [[lindex $pins 0] getAvgXY] found x y
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        set count [expr {max(1, int(($target - $arrival) / $step))}]
         for {set index 0} {$index < $count} {incr index} {
           set delay [insert_buffer -buffer_cell $delay_cell -net $net \
             -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] -location $location -buffer_name $prefix]
@@ -220,6 +242,8 @@ proc balance_clock {prefix rounds refresh} {
       utl::warn FLW 9137 [format "Clock tree: group of %s at %.1f ps." [lindex $arrival 1] [lindex $arrival 0]]
     }
   }
+  lassign [clock_reach $block] worst name
+  utl::info FLW 9139 [format "Clock tree: longest reach from a clock driver to a load after the balance %.1f um (%s)." $worst $name]
 }
 
 # LONG CLOCK NETS
