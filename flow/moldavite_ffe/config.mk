@@ -176,6 +176,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # own result is kept without the reroute.
 export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl
 export ECO_SLEW_MARGIN  = 30
+export ECO_WEAK_REPEATERS = */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 15
 export ECO_MACRO_MASTER     = fakeram_256x128

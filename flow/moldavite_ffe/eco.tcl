@@ -153,9 +153,22 @@ if {$misses} {
   # follow, and hold alone at FF.
   global_route -start_incremental
   if {$corner eq "slow"} {
+    # The ECO has no routes for the nets that it makes, and estimates them from
+    # placement. On the routed top that estimate read the slew at the loads of single
+    # repeaters across a tile column 2.0 to 2.6 times below the extracted figure (a
+    # BUFx2 driving 74 um: 98 ps estimated, 257 ps extracted; moldavite_ffe-clean-1), so
+    # that a repeater that met the margin here broke the limit once routed (324.7 ps).
+    # The slew repair therefore leaves out the weakest repeaters (ECO_WEAK_REPEATERS),
+    # which the hold repair below still uses as delay cells.
+    set weak [get_lib_cells $::env(ECO_WEAK_REPEATERS)]
+    if {![llength $weak]} {
+      error "ECO: no cell matches ECO_WEAK_REPEATERS ($::env(ECO_WEAK_REPEATERS))"
+    }
+    set_dont_use $weak
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
     set_case_analysis 0 [get_ports scan_en]
+    unset_dont_use $weak
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
   }
   if {$corner eq "fast"} {
