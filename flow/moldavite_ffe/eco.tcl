@@ -7,7 +7,16 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set corner $::env(ECO_CORNER)
 set odb $::env(RESULTS_DIR)/5_route.odb
 set start [expr {$corner eq "slow" ? "$::env(RESULTS_DIR)/5_3_fillcell.odb" : $odb}]
-open_built_corner $start $corner extracted
+# The round at FF reads nets whose wires the round at SS removed. Extraction gives
+# them no wire at all, which read hold at FF 23.7 ps too low (-33.7 against -10.0 ps
+# on the SS round's output of moldavite_ffe-clean-1) and made the round insert 4,735
+# hold buffers. Every net is therefore first estimated from placement, and the
+# extracted parasitics then replace the estimate on every net that has wires.
+open_built_corner $start $corner placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_$corner.spef
+read_spef $::env(OBJECTS_DIR)/eco_$corner.spef
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 puts [format "before: setup WNS %.1f ps, hold WNS %.1f ps at %s" \
