@@ -37,7 +37,7 @@ TOP_ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL TOP_HOLD_TCL TOP_GRT_SLEW_MARGIN TOP_L
 TOP_ECO_SETTINGS = TOP_ECO_TCL TOP_LEGALIZE_ARGS ECO_SLEW_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MACRO_MASTER \
   ECO_MACRO_HOLD_UNCERTAINTY TOP_CLOCK_TOLERANCE \
   TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TILE_SLOW_LIB
-TOP_FINISH_SETTINGS = FILL_CONFIG PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
+TOP_FINISH_SETTINGS = ECO_SWAP_TCL ECO_SWAP_HOLD_MARGIN FILL_CONFIG PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 
 .PHONY: top-stamps top-synth top-place top-early top-cts top-grt top-route
 
@@ -126,6 +126,7 @@ top-drt: top-grt
 
 top-route: top-drt
 	$(MAKE) --no-print-directory $(TOP_ECO_STAMP)
+	$(MAKE) --no-print-directory $(TOP_SWAP_STAMP)
 	rm -f $(TOP_WORK)/objects/asap7/moldavite_ffe/base/klayout.lyt $(TOP_WORK)/objects/asap7/moldavite_ffe/base/klayout_tech.lef
 	$(TOP_ORFS) finish
 
@@ -136,6 +137,20 @@ $(TOP_ECO_STAMP): $(TOP_RESULTS)/5_3_fillcell.odb
 	done
 	$(TOP_RUN) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=eco_route
+	touch $@
+
+# The last hold misses of the rerouted top are mended by threshold swaps in place
+# (eco_swap.tcl), one corner a session, with no new wires. The swap writes 5_route.odb
+# again; its stamp lies among the finish stage's results, so that a change of its
+# settings, or a new ECO, runs it again (on a database that it has swapped already it
+# finds nothing to do).
+TOP_SWAP_STAMP := $(TOP_RESULTS)/6_0_swap.done
+
+$(TOP_SWAP_STAMP): $(TOP_ECO_STAMP)
+	for corner in fast slow; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap_$$corner \
+	    ECO_CORNER=$$corner || exit 1; \
+	done
 	touch $@
 
 # HAND-OFF VIEWS

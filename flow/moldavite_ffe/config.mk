@@ -181,6 +181,11 @@ export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 15
 export ECO_MACRO_MASTER     = fakeram_256x128
 export ECO_MACRO_HOLD_UNCERTAINTY = 30
+# Hold misses left after the reroute are mended by swapping LVT cells on their paths to
+# RVT in place (eco_swap.tcl) until each endpoint has ECO_SWAP_HOLD_MARGIN ps at FF;
+# the swapped top must still meet setup and the limits at SS.
+export ECO_SWAP_TCL         = $(TOP_FLOW_DIR)/eco_swap.tcl
+export ECO_SWAP_HOLD_MARGIN = 2
 
 # FINISH
 # The SRAM is a black box of the kit with no layout of its own.
