@@ -140,16 +140,17 @@ $(TOP_ECO_STAMP): $(TOP_RESULTS)/5_3_fillcell.odb
 	touch $@
 
 # The last hold misses of the rerouted top are mended by threshold swaps in place
-# (eco_swap.tcl), one corner a session, with no new wires. The swap writes 5_route.odb
+# (eco_swap.tcl): chosen at FF, made in a session without timing, checked at SS; no
+# wire is added or moved. The swap writes 5_route.odb
 # again; its stamp lies among the finish stage's results, so that a change of its
 # settings, or a new ECO, runs it again (on a database that it has swapped already it
 # finds nothing to do).
 TOP_SWAP_STAMP := $(TOP_RESULTS)/6_0_swap.done
 
 $(TOP_SWAP_STAMP): $(TOP_ECO_STAMP)
-	for corner in fast slow; do \
-	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap_$$corner \
-	    ECO_CORNER=$$corner || exit 1; \
+	for step in choose apply check; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap_$$step \
+	    ECO_SWAP_STEP=$$step || exit 1; \
 	done
 	touch $@
 

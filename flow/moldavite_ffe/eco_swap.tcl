@@ -7,20 +7,73 @@ source [file join [file dirname [info script]] .. common built_corner.tcl]
 # mended here without new wires: a cell on its data path, the launching flop first,
 # is swapped from LVT to the RVT cell of the same name, whose layout differs only in its
 # threshold implant, so that every wire and pin stays where it was.
-# At FF (ECO_CORNER=fast) the swaps are made until every hold endpoint has
-# ECO_SWAP_HOLD_MARGIN ps, and 5_route.odb is written with them, if any. At SS
-# (ECO_CORNER=slow) the swapped database must meet setup and the slew and capacitance
-# limits, or the stage fails; it writes nothing.
-set corner $::env(ECO_CORNER)
+# Three sessions (ECO_SWAP_STEP):
+#   choose  at FF with extracted wires: swaps in the timer until every hold endpoint has
+#           ECO_SWAP_HOLD_MARGIN ps, and writes the list of swaps (6_0_swap.list)
+#   apply   without timing or extraction: makes the listed swaps in 5_route.odb. A
+#           database written after extraction has its wires reordered, and the GDS
+#           written from it lost two M2 segments that the database kept (sign-off's
+#           gds/wires item, moldavite_ffe-clean-2), so the write is kept apart.
+#   check   at SS with extracted wires: the swapped top must meet setup and the slew
+#           and capacitance limits, or the stage fails.
+set step $::env(ECO_SWAP_STEP)
 set odb $::env(RESULTS_DIR)/5_route.odb
 set list_file $::env(RESULTS_DIR)/6_0_swap.list
-open_built_corner $odb $corner extracted
 set margin $::env(ECO_SWAP_HOLD_MARGIN)
-set block [ord::get_db_block]
 
 proc ps {value} {
   format %.1f [sta::time_sta_ui $value]
 }
+
+proc read_swaps {file} {
+  if {![file exists $file]} {
+    error "ECO swap: no $file from the step that chooses the swaps"
+  }
+  set stream [open $file]
+  set rows {}
+  foreach row [split [string trim [read $stream]] "\n"] {
+    if {$row ne ""} {
+      lappend rows $row
+    }
+  }
+  close $stream
+  return $rows
+}
+
+if {$step eq "apply"} {
+  read_db $odb
+  set block [ord::get_db_block]
+  set rows [read_swaps $list_file]
+  foreach row $rows {
+    lassign $row name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO swap: no instance $name"
+    }
+    set master [[ord::get_db] findMaster $new]
+    if {$master eq "NULL"} {
+      error "ECO swap: no master $new"
+    }
+    if {[[$inst getMaster] getName] ne $new} {
+      if {[[$inst getMaster] getName] ne $old} {
+        error "ECO swap: $name is [[$inst getMaster] getName], not $old"
+      }
+      if {![$inst swapMaster $master]} {
+        error "ECO swap: $name could not take $new"
+      }
+    }
+    puts "ECO swap: $name now $new"
+  }
+  if {[llength $rows]} {
+    write_db $odb
+  }
+  puts "ECO swap: [llength $rows] swaps in $odb"
+  exit
+}
+
+set corner [expr {$step eq "choose" ? "fast" : "slow"}]
+open_built_corner $odb $corner extracted
+set block [ord::get_db_block]
 
 if {$corner eq "fast"} {
   set swapped {}
@@ -50,7 +103,7 @@ if {$corner eq "fast"} {
           continue
         }
         replace_cell $inst [lindex $rvt 0]
-        dict set swapped $name $master
+        dict set swapped $name [list $master ${base}_ASAP7_75t_R]
         puts "ECO swap: $name $master -> ${base}_ASAP7_75t_R for $endpoint at $slack ps"
         set done 1
         break
@@ -66,25 +119,17 @@ if {$corner eq "fast"} {
     error "ECO swap: hold WNS [ps $wns] ps at fast, under the margin of $margin ps"
   }
   set stream [open $list_file w]
-  dict for {name master} $swapped {
-    puts $stream "$name $master"
+  dict for {name masters} $swapped {
+    puts $stream [list $name {*}$masters]
   }
   close $stream
-  if {[dict size $swapped]} {
-    write_db $odb
-  }
 } else {
-  if {![file exists $list_file]} {
-    error "ECO swap: no $list_file from the round at fast"
-  }
-  set stream [open $list_file]
-  set rows [split [string trim [read $stream]] "\n"]
-  close $stream
+  set rows [read_swaps $list_file]
   foreach row $rows {
-    if {$row eq ""} {
-      continue
-    }
     set inst [get_cells [lindex $row 0]]
+    if {[get_property $inst ref_name] ne [lindex $row 2]} {
+      error "ECO swap: [lindex $row 0] is [get_property $inst ref_name], not [lindex $row 2]"
+    }
     set worst {}
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
       set slack [get_property $pin slack_max]
