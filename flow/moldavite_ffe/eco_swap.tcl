@@ -46,10 +46,12 @@ if {$step eq "apply"} {
   set rows [read_swaps $list_file]
   foreach row $rows {
     lassign $row name old new
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    # The names are the timer's, which the database escapes differently
+    set found [sta::find_instance $name]
+    if {$found eq "NULL" || $found eq ""} {
       error "ECO swap: no instance $name"
     }
+    set inst [sta::sta_to_db_inst $found]
     set master [[ord::get_db] findMaster $new]
     if {$master eq "NULL"} {
       error "ECO swap: no master $new"
