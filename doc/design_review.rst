@@ -7,8 +7,10 @@ result of that review. Rows DR-12 to DR-15 were found afterwards by working furt
 cases through the plan. Rows DR-16 to DR-19 come from the review of the first routed
 top and the first full sign-off runs (``moldavite_ffe-route-1``, ``moldavite_ffe-eco-1``).
 Rows DR-20 and DR-21 come from the full run and flat timing of the rebuilt top
-(``moldavite_ffe-route-2``), and rows DR-22 and DR-23 from the clean rebuild's global
-route (``moldavite_ffe-clean-1``). Every row held for the plan and is fixed in the design as
+(``moldavite_ffe-route-2``), rows DR-22 and DR-23 from the clean rebuild's global
+route (``moldavite_ffe-clean-1``), rows DR-24 to DR-26 from that rebuild's sign-off
+and its ECO (``moldavite_ffe-clean-1``, fixed in ``moldavite_ffe-clean-2``), and row
+DR-27 from the first sign-off run of ``moldavite_ffe-clean-2``. Every row held for the plan and is fixed in the design as
 described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
 ``+test=`` plusargs of ``tb/moldavite_ffe_tb.sv``, and model tests to
 ``model/test_ffe_model.py`` (``make model``).
@@ -233,3 +235,52 @@ described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
      - Global route reads the SDC again after the balance
        (``flow/moldavite_ffe/global_route.tcl``).
      - ``moldavite_ffe-clean-1``, sixth global route.
+   * - DR-24
+     - The clock balance put a group's first delay buffer (a BUFx4) at one of the
+       group's sinks whenever the sinks shared their leaf net with other loads. One such
+       buffer at the capture unit drove the core reset synchronizer 80 um away at the
+       die's south edge: clock pin slew 83.0 ps at TT against 60 ps, and the late launch
+       made the one setup miss (-2.2 ps at SS).
+     - high
+     - Such sinks get a clock buffer of the tree's size (BUFx16f) at their centre,
+       moved beside the tiles where it would land on one, and the delay buffers go ahead
+       of it (``flow/moldavite_ffe/clock_balance.tcl``). The balance logs the longest
+       clock net reach after it.
+     - ``moldavite_ffe-clean-2``: no BUFx4 drives a clock net longer than 30 um after
+       the tree (the same net is now driven by a BUFx16f over 71.8 um); sign-off's clock
+       check.
+   * - DR-25
+     - The ECO has no routes for the nets that it makes and estimates them from
+       placement. On the routed top the extracted slew at the loads of single BUFx2
+       repeaters across a tile column was 2.0 to 2.6 times that estimate (98 ps
+       estimated, 257 ps extracted), so a repeater that met the ECO's 30% margin
+       broke the 320 ps limit once routed (324.7 ps at
+       ``u_multiples/g_copy[2].pos_q[95]/D``).
+     - medium
+     - The ECO's slew repair leaves out BUFx2 and BUFx3 (``ECO_WEAK_REPEATERS``); its
+       hold repair still uses them as delay cells.
+     - ``moldavite_ffe-clean-2``: sign-off's electrical check.
+   * - DR-26
+     - The ECO's round at FF reads the output of the round at SS, in which the changed
+       nets have no wires. Extraction gave them no wire at all, so the round read hold
+       23.7 ps too low (-33.7 against -10.0 ps) and inserted 4,735 hold buffers, each
+       of which the full reroute lays again.
+     - medium
+     - Each ECO round first estimates every net from placement, and the extracted
+       parasitics then replace the estimate on every net with wires
+       (``flow/moldavite_ffe/eco.tcl``). On the same database the round inserted 2,482
+       hold buffers.
+     - ``moldavite_ffe-clean-2``: the ECO's log at FF and hold at FF in sign-off.
+   * - DR-27
+     - The ECO's FF round repairs hold with a 15 ps margin and the full reroute after it
+       moves hold by about that much. With the round no longer over-repairing (DR-26),
+       one scan path of 13,982 endpoints, ``u_egress/out_symbols[66]`` to
+       ``u_ram_4/write_data_q[55]/SI``, whose capture clock comes 59.5 ps after its
+       launch at FF, missed hold by 3.5 ps in sign-off and flat timing.
+     - medium
+     - A stage after the reroute (``flow/moldavite_ffe/eco_swap.tcl``) swaps an LVT cell
+       of each hold path under 2 ps, the launching flop first, to its RVT twin, which has
+       the same outline and pins, so that no wire moves; the swapped top must meet setup
+       and the limits at SS.
+     - ``moldavite_ffe-clean-2``: the swap's log (+4.2 ps at FF), flat timing and
+       sign-off's slack check.

@@ -143,14 +143,33 @@ The skew over all of them is 84.9 ps. The earliest pin is
 ``u_egress/out_err_sign[20]`` and the latest a T1 valid flop in ``u_tile_2``. Inside a
 tile the latest flop is 203.7 ps after the tile's clock pin at SS (``ffe_tile-route-2``).
 
-These figures are of ``moldavite_ffe-eco-1``. On the clean rebuild of
-``moldavite_ffe-clean-1``, the figures to integrate against, the flat check gives the
-latest flop at 523.2 ps and a skew of 58.4 ps over all clock pins at SS. Sign-off's
-mean arrival at the top's ``clk`` registers, from which the port budgets count, is
-461.0 ps at SS, 357.4 ps at TT and 298.5 ps at FF, and every port register lies within
-27.7, 19.1 and 15.0 ps of it at those corners (``cfg_clk``: 167.3, 128.6 and 106.9 ps,
-within 70.1, 54.7 and 46.0 ps). The earliest and latest flop at FF were not measured on
-their own.
+These figures are of ``moldavite_ffe-eco-1``. The figures to integrate against are
+those of the signed-off rebuild ``moldavite_ffe-clean-2``. Its flat check (``make
+top-checks``, late arrivals with the SDC's 5% derate) gives, over all 12,124 clock pins
+of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest flop (ps)
+     - Latest flop (ps)
+     - Skew (ps)
+   * - SS
+     - 448.3 (a top flop)
+     - 520.1 (``u_tile_2/t1_valid``)
+     - 71.8
+   * - FF
+     - 290.8 (``u_ram_3/address_q[0]``)
+     - 332.7 (``u_ram_1/write_data_q[72]``)
+     - 41.9
+
+The FF row comes from the same script run by hand with the FF libraries on the same
+netlists and parasitics; ``make top-checks`` runs it at SS only. Sign-off's mean arrival
+at the top's ``clk`` registers, from which the port budgets count, is 448.0 ps at SS,
+346.3 ps at TT and 288.7 ps at FF, and every port register lies within 30.3, 21.5 and
+18.6 ps of it at those corners (``cfg_clk``: 166.2, 127.8 and 106.2 ps, within 69.6,
+54.2 and 45.5 ps).
 
 Latency
 -------
@@ -281,7 +300,7 @@ is high in 425 cycles of 512.
    * - Function
      - whole block
      - 149.2 mW
-     - sign-off of ``moldavite_ffe-clean-1``
+     - sign-off of ``moldavite_ffe-clean-2``
    * - Shift
      - whole block
      - not measured
@@ -302,9 +321,9 @@ With the bump plan above, the static drop is:
      - Run
    * - Top grid
      - 2.5%
-     - 1.33%
-     - 1.66%
-     - sign-off of ``moldavite_ffe-clean-1``
+     - 1.52%
+     - 1.73%
+     - sign-off of ``moldavite_ffe-clean-2``
    * - Inside a tile
      - 0.5%
      - 0.247%
@@ -312,8 +331,8 @@ With the bump plan above, the static drop is:
      - ``ffe_tile-route-2``
    * - Sum
      - 3%
-     - 1.58%
-     - 1.88%
+     - 1.77%
+     - 1.95%
      -
 
 The top's analysis takes 5 mW for each SRAM, as the requirement sets. With VSS fed by 32
@@ -466,17 +485,14 @@ it, and ``CORE_RESET_FLAG`` is set by the first core reset.
 Open items
 ----------
 
-The block is not signed off. ``signoff/pending`` lists every open item with its figure.
-For integration these matter most:
+Both levels give SIGNOFF PASS: the tile in ``ffe_tile-bench-1`` (again from a clean
+checkout in ``ffe_tile-clean-1``) and the top in ``moldavite_ffe-clean-2``. Release
+1.0 is not cut. ``signoff/pending`` lists what stays open. For integration these
+matter most:
 
-- The tile is signed off (``ffe_tile-bench-1``, again from a clean checkout in
-  ``ffe_tile-clean-1``). The top's clean rebuild (``moldavite_ffe-clean-1``) gave
-  SIGNOFF FAIL: setup at SS misses by 2.2 ps at one endpoint, one pin misses the slew
-  limit (324.7 ps against 320), and one flop's clock pin misses the clock slew limit
-  at TT (83.0 ps against 60), the core reset synchronizer's second stage. Hold is met
-  at every corner.
-- The earliest and latest flop at FF have not been measured on their own; the mean
-  arrival at each corner has (above).
+- The top's rebuild ran its stages one ``make`` target at a time, not as one
+  uninterrupted ``make signoff``, and one database was taken back by hand in that run
+  (``signoff/pending``, ``runs/moldavite_ffe-clean-2.rst``).
 - Power in shift mode has not been measured, and the block's power has no split between
   tiles, SRAMs and top cells in a run record.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

@@ -216,3 +216,14 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 0 (global route)
      - 0 (router); sign-off DRC pass
      - 81,401 (die), 43,444 (cells)
+   * - ``moldavite_ffe-clean-2``
+     - top
+     - the clean clone again from the tree, with the clock buffer at leaf groups, the
+       ECO without weak repeaters and estimating unrouted nets, and the swap stage;
+       the project's checks, scan flush, views and full sign-off (SIGNOFF PASS)
+     - +30.5 (sign-off); +21.7 (flat)
+     - 0
+     - +4.5 (sign-off); +4.2 (flat)
+     - 0 (global route)
+     - 0 (router); sign-off DRC pass
+     - 81,401 (die), 42,698 (cells)
