@@ -266,3 +266,12 @@ and finish 14 (after one failed start on a name lookup), checks, scan flush and 
 14, sign-off 55. What was not done as asked: the stages ran one ``make`` target at a
 time rather than as one ``make signoff``, and one database was taken back by hand
 (above); both stand in ``signoff/pending``.
+
+Release runs
+------------
+
+``signoff run --release`` on both levels, beside the sign-off run, on the same
+databases: the tile ``SIGNOFF PASS ffe_tile: 27 passed`` (27 minutes, 4 cores), the
+top ``SIGNOFF PASS moldavite_ffe: 29 passed`` (80 minutes, 5 cores), its record check
+finding every figure equal to the rows that the sign-off run wrote. Release 1.0 is
+still not cut, since its figures are to come from one uninterrupted ``make signoff``.

@@ -29,7 +29,7 @@ target at a time and taken up again after each fix, not as one uninterrupted `ma
 signoff`, and one database was taken back by hand in that run; `signoff/pending` says
 so. The RTL is frozen at commit `40244ea`. Release 1.0 is not cut, since its figures are
 to come from one uninterrupted `make signoff` of the release commit. `signoff run
---release` gave SIGNOFF PASS on the tile (27 checks); on the top it was still running when these figures were committed.
+--release` gave SIGNOFF PASS on the tile (27 checks); on the top SIGNOFF PASS (29 checks, its figures matching the recorded rows), both on the databases of `moldavite_ffe-clean-2`.
 
 ## Targets and results
 
