@@ -95,11 +95,21 @@ top-synth-early:
 # FULL BUILD AND SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off runs and the project's own
 # checks. The tile runs first, because the top takes its views and its sign-off report.
+# Run as make -j 3 signoff: the tile's checks and sign-off then run beside the top's
+# synthesis and placement, and the top's checks, scan flush and views side by side. The
+# edges below order the targets that read another's results; they are added only for
+# this goal, so that a target made on its own does not remake the stages before it.
+# The top's stamps wait for the tile's views, since their digest reads the tile LEF.
 .PHONY: signoff views
 # Each level's full run adds its row to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 signoff: tile-signoff scan-flush-tile four-state top-route top-checks scan-flush-top views
 	signoff run signoff/moldavite_ffe.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-top-full
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+top-stamps top-synth scan-flush-tile: tile-views
+top-checks scan-flush-top: top-route
+endif
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlists with and without physical cells, SPEF by

@@ -1,13 +1,17 @@
 # TILE FLOW
 # ORFS runs from its own folder with the settings in flow/ffe_tile/config.mk and
 # writes only under build/ffe_tile. DONT_USE_CELLS goes on the command line, since
-# the platform sets it after the design's settings are read.
+# the platform sets it after the design's settings are read. ORFS runs one target at a
+# time (-j1), also under make -j.
 TILE_WORK     := $(CURDIR)/build/ffe_tile
 TILE_RESULTS  := $(TILE_WORK)/results/asap7/ffe_tile/base
 TILE_REPORTS  := $(TILE_WORK)/reports/asap7/ffe_tile/base
 TILE_CORES    ?= 8
+# Detailed routing runs on TILE_ROUTE_CORES threads, since nothing else runs beside it
+# in make signoff.
+TILE_ROUTE_CORES ?= 14
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
-TILE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TILE_ORFS      = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/ffe_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RUN       = $(TILE_ORFS) run
@@ -116,7 +120,7 @@ tile-grt: tile-cts
 
 # DETAILED ROUTE, FILL AND GDS
 tile-route: tile-grt
-	$(TILE_ORFS) route
+	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_CORES) route
 	$(TILE_ORFS) finish
 
 # HAND-OFF VIEWS

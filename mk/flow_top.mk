@@ -2,13 +2,14 @@
 # ORFS runs from its own folder with the settings in flow/moldavite_ffe/config.mk and
 # writes only under build/moldavite_ffe. The tiles enter through their LEF and Liberty
 # views in TILE_VIEWS (see the config). DONT_USE_CELLS goes on the command line, since
-# the platform sets it after the design's settings are read.
+# the platform sets it after the design's settings are read. ORFS runs one target at a
+# time (-j1), also under make -j.
 TOP_WORK     := $(CURDIR)/build/moldavite_ffe
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/moldavite_ffe/base
 TOP_REPORTS  := $(TOP_WORK)/reports/asap7/moldavite_ffe/base
 TOP_CORES    ?= 6
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
-TOP_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS      = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/moldavite_ffe/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RUN       = $(TOP_ORFS) run
@@ -117,7 +118,7 @@ $(TOP_HOLD_STAMP): $(TOP_RESULTS)/5_1_grt.odb
 # file names the LEFs by paths relative to the work folder, so it is written afresh
 # for every GDS merge.
 TOP_ECO_STAMP   := $(TOP_RESULTS)/5_route.eco
-TOP_ROUTE_CORES ?= 12
+TOP_ROUTE_CORES ?= 14
 
 # top-drt stops after the router, so that a run can be taken up again at the ECO.
 .PHONY: top-drt
