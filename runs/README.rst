@@ -227,3 +227,24 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 0 (global route)
      - 0 (router); sign-off DRC pass
      - 81,401 (die), 42,698 (cells)
+   * - ``release-1``
+     - tile
+     - one uninterrupted ``make -j 3 signoff`` of ``b1781aa`` from a clean checkout:
+       GDS, views, the project's checks, scan flush, sign-off (SIGNOFF PASS) and
+       ``--release`` (SIGNOFF PASS)
+     - +88.3
+     - 0
+     - +18.0
+     - 0 (global route)
+     - 0 (router); sign-off DRC pass
+     - 4,740.3 (die), 21,616 (cells)
+   * - ``release-1``
+     - top
+     - the same run: GDS with the ECO and swap stage, views, the project's checks, scan
+       flush of 24 chains, sign-off (SIGNOFF PASS) and ``--release`` (SIGNOFF PASS)
+     - +30.5 (sign-off); +21.7 (flat)
+     - 0
+     - +4.5 (sign-off); +4.2 (flat)
+     - 0 (global route)
+     - 0 (router); sign-off DRC pass
+     - 81,401 (die), 42,698 (cells)
