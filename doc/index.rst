@@ -11,3 +11,4 @@ Moldavite-FFE is the feed-forward equalizer of one PAM4 receive lane, built in A
    interface
    design_review
    integration
+   release

@@ -144,7 +144,8 @@ The skew over all of them is 84.9 ps. The earliest pin is
 tile the latest flop is 203.7 ps after the tile's clock pin at SS (``ffe_tile-route-2``).
 
 These figures are of ``moldavite_ffe-eco-1``. The figures to integrate against are
-those of the signed-off rebuild ``moldavite_ffe-clean-2``. Its flat check (``make
+those of the release run ``release-1`` (equal to those of the earlier rebuild
+``moldavite_ffe-clean-2``). Its flat check (``make
 top-checks``, late arrivals with the SDC's 5% derate) gives, over all 12,124 clock pins
 of ``clk``:
 
@@ -300,11 +301,17 @@ is high in 425 cycles of 512.
    * - Function
      - whole block
      - 149.2 mW
-     - sign-off of ``moldavite_ffe-clean-2``
+     - sign-off of ``release-1``
    * - Shift
      - whole block
      - not measured
      -
+
+Sign-off's power of the whole block splits, in the same run, into the five SRAMs
+(14.09 mW, 2.82 mW each, by their Liberty), the eight tiles (112.51 mW, the macro power
+less the SRAMs'; 14.06 mW a tile) and the top's own cells (22.59 mW). A tile counts
+14.06 mW at the top against 10.94 mW in its own run; the cause of the difference was not
+analysed; the top's total above holds the larger figure.
 
 IR drop
 ~~~~~~~
@@ -323,7 +330,7 @@ With the bump plan above, the static drop is:
      - 2.5%
      - 1.52%
      - 1.73%
-     - sign-off of ``moldavite_ffe-clean-2``
+     - sign-off of ``release-1``
    * - Inside a tile
      - 0.5%
      - 0.247%
@@ -485,14 +492,10 @@ it, and ``CORE_RESET_FLAG`` is set by the first core reset.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS: the tile in ``ffe_tile-bench-1`` (again from a clean
-checkout in ``ffe_tile-clean-1``) and the top in ``moldavite_ffe-clean-2``. Release
-1.0 is not cut. ``signoff/pending`` lists what stays open. For integration these
-matter most:
+Both levels give SIGNOFF PASS from one uninterrupted ``make signoff`` of the release
+commit (``release-1``), and ``signoff run --release`` passes on both. ``signoff/pending``
+lists what stays open, and ``doc/release.rst`` what limits the figures. For integration
+these matter most:
 
-- The top's rebuild ran its stages one ``make`` target at a time, not as one
-  uninterrupted ``make signoff``, and one database was taken back by hand in that run
-  (``signoff/pending``, ``runs/moldavite_ffe-clean-2.rst``).
-- Power in shift mode has not been measured, and the block's power has no split between
-  tiles, SRAMs and top cells in a run record.
+- Power in shift mode has not been measured.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

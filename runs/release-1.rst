@@ -176,6 +176,11 @@ From each level's ``report.json`` of the sign-off run:
      - 0 (36 of 49 windows)
      - 0 (173 of 861 windows)
 
+The top's power splits into the five SRAMs, 14.09 mW (``power/instances.tsv`` of the
+sign-off run, 2.82 mW each), the eight tiles, 112.51 mW (the macro power of 126.60 mW
+less the SRAMs'), and the top's own cells, 22.59 mW. A tile thus counts 14.06 mW at the
+top against 10.94 mW in its own run; the cause was not analysed.
+
 Sign-off timing and flat timing over both netlists at the top:
 
 .. list-table::
