@@ -85,9 +85,10 @@ sign-off's design, bench, coverage and mutant checks on both levels, takes the t
 through global placement with the flow's own checks and a scan flush, and runs
 sign-off's early checks on both levels (the top on its synthesized netlist). The steps
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
-failed step stops only the steps that need its results. A clean clone of commit
-`b1781aa` with an empty HOME passed all 8 steps in 21 minutes (1,238 s) on 5 pinned
-cores, beside the flow's runs; the commits after it change only records and documents.
+failed step stops only the steps that need its results. A clean clone with an empty
+HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
+beside the flow's runs, and in 7 minutes (393 s) at commit `0f6428c` on 15 cores with
+nothing beside it; the commits after `b1781aa` change only records and documents.
 
     make -j 3 signoff
 
