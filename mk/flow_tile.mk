@@ -126,10 +126,20 @@ tile-route: tile-grt
 # HAND-OFF VIEWS
 # Written from the routed database: SPEF, netlist, abstract and SDC in one session,
 # then the Liberty views in a session for each corner.
+# The views only read the final files. The goals that build the tile route it first,
+# but make views on its own never calls the flow's finish again, which would write a
+# new GDS of the same database after sign-off had judged the old one.
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_FINAL := $(TILE_RESULTS)/6_final.odb
+TILE_ROUTE_GOALS := signoff tile-signoff tile-checks
 
+ifneq ($(filter $(TILE_ROUTE_GOALS),$(MAKECMDGOALS)),)
 tile-views: tile-route
+endif
+
+tile-views:
+	@test -s $(TILE_FINAL) -a -s $(TILE_RESULTS)/6_final.gds || \
+	  { echo "tile-views: no final tile database in $(TILE_RESULTS), make tile-route first"; exit 1; }
 	rm -rf $(TILE_VIEWS)
 	$(TILE_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics \
 	  VIEW_ODB=$(TILE_FINAL) VIEW_DIR=$(TILE_VIEWS)
