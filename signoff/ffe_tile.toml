@@ -30,3 +30,9 @@ output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 against = "mean"
+
+# RELEASE 1.1 POWER GOAL
+# Power on the workload run at TT.
+[[goal]]
+figure = "power_mw"
+max = 10.4

@@ -81,15 +81,20 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/placement_che
 # clusters of four put a leaf buffer ahead of each group, a third BUFx12 level
 # above the gates. Pairs within 10 um leave two levels, which takes about 20 ps
 # off the insertion (ffe_tile-cts-1). Clock wires are estimated on M5
-# (wire_rc.tcl).
+# (wire_rc.tcl). The builder's dummy loads are left out. Its 62 inverters on light
+# leaves cost 0.11 mW at TT in release-1, and without them the skew at the tree stage
+# stayed at 24.4 ps (ffe_tile-power-1). The leaf buffers are resized in post_cts.tcl.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_L -macro_clustering_size 2 -macro_clustering_max_diameter 10
+  -buf_list BUFx12_ASAP7_75t_L -macro_clustering_size 2 -macro_clustering_max_diameter 10 \
+  -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/ffe_tile/post_cts.tcl
 
-# Hold is repaired at both corners with 20 ps to spare, since flat timing at the
-# top reads hold inside the tile 4 to 6 ps worse than the tile alone.
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired at both corners with 12 ps to spare. Flat timing at the top reads
+# hold inside the tile 4 to 6 ps worse than the tile alone, and routing took another
+# 2 ps in release-1, so at least 4 ps remain. The earlier 20 ps cost about 650 hold
+# buffers (0.19 mW at TT), and over 400 of their endpoints already had 12 ps.
+export HOLD_SLACK_MARGIN      = 12
 
 # ROUTING
 # Rows are filled with plain fillers only. Decap cells carry M1 shapes, and placed
