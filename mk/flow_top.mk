@@ -29,10 +29,10 @@ TOP_PLACE_SETTINGS = PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
   PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
   DETAIL_PLACEMENT_ARGS FLOW_MODE_SDCS
-TOP_CTS_SETTINGS = PRE_CTS_TCL TOP_GATE_REGION TOP_GATE_CELL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CTS_ARGS CTS_BUF_DISTANCE \
+TOP_CTS_SETTINGS = PRE_CTS_TCL TOP_GATE_REGION TOP_GATE_CELL TOP_GATE_LEAF_BUFFER TOP_GATE_LEAF_SINKS TOP_GATE_DIRECT_SINKS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CTS_ARGS CTS_BUF_DISTANCE \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN TOP_TILE_CLOCK_BUFFER TOP_TILE_TRUNK_STEP TOP_CLOCK_NET_REACH \
-  TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TOP_CLOCK_TARGET TOP_CLOCK_TOLERANCE
-TOP_ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL TOP_HOLD_TCL TOP_GRT_SLEW_MARGIN TOP_LEGALIZE_ARGS TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TOP_CLOCK_TARGET \
+  TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TOP_CLOCK_TARGET TOP_CLOCK_TOLERANCE TOP_PORT_CLOCK_ADVANCE
+TOP_ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL TOP_HOLD_TCL TOP_PORT_CLOCK_ADVANCE TOP_GRT_HOLD_MARGIN ECO_MACRO_MASTER ECO_MACRO_HOLD_UNCERTAINTY TOP_GRT_SLEW_MARGIN TOP_LEGALIZE_ARGS TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TOP_CLOCK_TARGET \
   TOP_CLOCK_TOLERANCE POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT \
   GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
 TOP_ECO_SETTINGS = TOP_ECO_TCL TOP_LEGALIZE_ARGS ECO_SLEW_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MACRO_MASTER \
@@ -160,9 +160,16 @@ $(TOP_SWAP_STAMP): $(TOP_ECO_STAMP)
 # in one session, then the Liberty views in a session for each corner, and the GDS
 # with the tiles merged in.
 TOP_VIEWS := $(TOP_WORK)/views
+TOP_ROUTE_GOALS := signoff
+
+ifneq ($(filter $(TOP_ROUTE_GOALS),$(MAKECMDGOALS)),)
+top-views: top-route
+endif
 
 .PHONY: top-views
-top-views: top-route
+top-views:
+	@test -s $(TOP_RESULTS)/6_final.odb -a -s $(TOP_RESULTS)/6_final.gds || \
+	  { echo "top-views: no final top database in $(TOP_RESULTS), make top-route first"; exit 1; }
 	rm -rf $(TOP_VIEWS)
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/common/view_parasitics.tcl RUN_LOG_NAME_STEM=view_parasitics \
 	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEWS)
@@ -275,6 +282,26 @@ top-checks-bad:
 	$(call TOP_EXPECT_FAIL,$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_top_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_top_floorplan_tail CHECK_ODB=$(TOP_BAD)/bad_tail.odb,check_top_floorplan_tail)
 	@echo "Top checks on bad inputs: every one failed"
+
+# SCAN REORDER ON BAD CHAINS
+# The reorder after the tree (flow/moldavite_ffe/scan_reorder.tcl) must stop, with its
+# own message, on a chain that forks and on chains that mix clocks
+# (tests/cases/scan_reorder_bad.tcl), each made from the clock tree database.
+SCAN_REORDER_ODB ?= $(TOP_RESULTS)/4_cts.odb
+SCAN_REORDER_BAD := $(TOP_WORK)/bad_scan_reorder
+
+.PHONY: scan-reorder-bad
+scan-reorder-bad:
+	rm -rf $(SCAN_REORDER_BAD)
+	mkdir -p $(SCAN_REORDER_BAD)
+	for kind in fork clock; do \
+	  if $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/scan_reorder_bad.tcl RUN_LOG_NAME_STEM=scan_reorder_bad_$$kind \
+	    BAD_ODB=$(SCAN_REORDER_ODB) BAD_KIND=$$kind > $(SCAN_REORDER_BAD)/$$kind.log 2>&1; then \
+	    echo "scan reorder passed the $$kind case"; exit 1; \
+	  fi; \
+	  grep -h "Error: .*SCAN:" $(SCAN_REORDER_BAD)/$$kind.log || { echo "scan reorder failed the $$kind case without its message"; exit 1; }; \
+	done
+	@echo "Scan reorder on bad chains: both stopped"
 
 # BUMP FEED POINTS
 # The [power] sources of signoff/moldavite_ffe.toml, written from the top's grid.

@@ -89,6 +89,25 @@ proc ungated_leaves {block} {
   return $leaves
 }
 
+# Nets of the tree of clk driven by its own buffers, delay buffers and gate leaves aside
+proc tree_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    set name [lindex [split [[$driver getInst] getName] /] end]
+    if {[string match clock_delay* $name] || [string match tile_clock* $name]} {
+      continue
+    }
+    if {[[clock_root $net] getName] eq "clk"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Clock path inside the tile, from its slow view: the mean of the earliest and latest
 proc tile_latency {} {
   foreach library $::env(SLOW_LIB_FILES) {
@@ -111,7 +130,43 @@ proc tile_latency {} {
   error "no slow tile view among SLOW_LIB_FILES"
 }
 
+# Flops whose data input a port drives, through buffers alone
+proc port_flops {block} {
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} {
+      continue
+    }
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+          dict set flops [$inst getName] 1
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# A group that holds port flops is balanced TOP_PORT_CLOCK_ADVANCE ps ahead of the
+# others, by adding that much to its arrival.
+proc port_offset {sinks ports} {
+  foreach iterm $sinks {
+    if {[dict exists $ports [[$iterm getInst] getName]]} {
+      return $::env(TOP_PORT_CLOCK_ADVANCE)
+    }
+  }
+  return 0.0
+}
+
 proc clock_groups {block} {
+  set ports [port_flops $block]
   set groups {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -120,7 +175,7 @@ proc clock_groups {block} {
       if {$net ne "NULL" && [[clock_root $net] getName] eq "clk"} {
         set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
         if {[llength $sinks]} {
-          lappend groups [list [group_entry [list [$inst findITerm CLK]]] $sinks 0.0]
+          lappend groups [list [group_entry [list [$inst findITerm CLK]]] $sinks [port_offset $sinks $ports]]
         }
       }
     } elseif {$master eq "fakeram_256x128"} {
@@ -131,7 +186,7 @@ proc clock_groups {block} {
 
   foreach net [ungated_leaves $block] {
     set flops [lmap iterm [input_loads $net] {expr {[is_flop [$iterm getInst]] ? $iterm : [continue]}}]
-    lappend groups [list [group_entry $flops] $flops 0.0]
+    lappend groups [list [group_entry $flops] $flops [port_offset $flops $ports]]
   }
 
   set tiles {}
@@ -143,6 +198,12 @@ proc clock_groups {block} {
   set trunk [$block findInst tile_clock_trunk_0]
   lappend groups [list [group_entry [list [$trunk findITerm A]]] $tiles [tile_latency]]
   return $groups
+}
+
+# Median arrival over the groups
+proc median_arrival {block} {
+  set arrivals [lsort -real [lmap group [clock_groups $block] {group_arrival $group}]]
+  lindex $arrivals [expr {[llength $arrivals] / 2}]
 }
 
 proc group_arrival {group} {
@@ -160,18 +221,22 @@ proc group_arrival {group} {
 # of TOP_CLOCK_DELAY_STEP ps, where it has them, and an early group gets as many as
 # its lag holds steps, at least one. The script refresh then updates the parasitics.
 # New buffers are named after prefix, in the scope of the pins that they feed.
-proc balance_clock {prefix rounds refresh} {
+proc balance_clock {prefix rounds refresh {target {}} {hoist 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set target $::env(TOP_CLOCK_TARGET)
+  if {$target eq {}} {
+    set target $::env(TOP_CLOCK_TARGET)
+  }
   set tolerance $::env(TOP_CLOCK_TOLERANCE)
   set step $::env(TOP_CLOCK_DELAY_STEP)
   set delay_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_BUFFER)] 0]
   set drive_cell [lindex [get_lib_cells */$::env(TOP_TILE_CLOCK_BUFFER)] 0]
   set dropped 0
   set added 0
+  set hoisted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set changed 0
+    set leaves [tree_nets $block]
     foreach group [clock_groups $block] {
       set pins [lindex $group 0]
       set arrival [group_arrival $group]
@@ -190,6 +255,37 @@ proc balance_clock {prefix rounds refresh} {
           set excess [expr {$excess - $step}]
           incr dropped
           incr changed
+        }
+        # A group still late with no delay buffer of its own is moved to the nearest
+        # net of the tree, within TOP_CLOCK_NET_REACH um, whose driver is
+        # reached at least half its excess earlier. The builder clusters some gate
+        # copies with sinks 80 um away, and such a copy came out 70 ps late behind the
+        # split buffer that brought its clock back.
+        if {$hoist && $excess > $tolerance && [llength $pins] == 1} {
+          set pin [lindex $pins 0]
+          set source [[$pin getNet] getFirstOutput]
+          if {$source ne "NULL"} {
+            set current [get_property [sta::find_pin [$source getName]] arrival_max_rise]
+            lassign [$pin getAvgXY] found x y
+            set best {}
+            foreach net $leaves {
+              set driver [$net getFirstOutput]
+              if {[get_property [sta::find_pin [$driver getName]] arrival_max_rise] > $current - $excess / 2} {
+                continue
+              }
+              lassign [$driver getAvgXY] found driver_x driver_y
+              set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+              if {$distance <= $::env(TOP_CLOCK_NET_REACH) * $dbu && ($best eq {} || $distance < [lindex $best 1])} {
+                set best [list $net $distance]
+              }
+            }
+            if {$best ne {}} {
+              $pin disconnect
+              $pin connect [lindex $best 0]
+              incr hoisted
+              incr changed
+            }
+          }
         }
       } elseif {$arrival < $target - $tolerance} {
         set net [sta::find_net [[[lindex $pins 0] getNet] getName]]
@@ -235,8 +331,8 @@ proc balance_clock {prefix rounds refresh} {
   set arrivals [lsort -real -index 0 [lmap group [clock_groups $block] {
     list [group_arrival $group] [[lindex $group 1 0] getName]
   }]]
-  utl::info FLW 9134 [format "Clock tree: %d groups at %.1f to %.1f ps (target %s ps), %d delay buffers dropped, %d added, %d rounds." \
-    [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] $target $dropped $added [expr {min($round, $rounds)}]]
+  utl::info FLW 9134 [format "Clock tree: %d groups at %.1f to %.1f ps (target %s ps), %d delay buffers dropped, %d added, %d groups moved to an earlier leaf, %d rounds." \
+    [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] $target $dropped $added $hoisted [expr {min($round, $rounds)}]]
   foreach arrival [concat [lrange $arrivals 0 1] [lrange $arrivals end-1 end]] {
     if {abs([lindex $arrival 0] - $target) > $tolerance} {
       utl::warn FLW 9137 [format "Clock tree: group of %s at %.1f ps." [lindex $arrival 1] [lindex $arrival 0]]

@@ -122,38 +122,59 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export TOP_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # CLOCK TREE
-# The tree builder makes the trees of the clock gates and of the ungated flops. The
-# SRAMs are hung on that tree after it is built, the tiles get a tree of their own, and
-# every group is then balanced by delay buffers (pre_cts.tcl, post_cts.tcl). The
-# builder's own balancing is off (-no_insertion_delay): it left the gated groups 150 ps
-# apart. BUFx16f and a BUFx24 root 100 um apart take about 50 ps off the BUFx12 tree.
-# Clock wires are estimated on M5 (wire_rc.tcl). TOP_CLOCK_NET_REACH (um) bounds the
-# distance from a clock driver to its loads (clock_balance.tcl): the crossing from the
-# spine to an edge strip past a tile is about 80 um, with no rows in between.
+# The tree builder makes the trees of clk and cfg_clk alone, up to the clock gates and
+# the ungated flops. Each gate copy drives its own flops, through one BUFx4 leaf for
+# each cluster of up to 16 of them (pre_cts.tcl); the builder's own gated trees used
+# BUFx24 at every level and carried 4.6 mW in release-1. The SRAMs are hung on the tree
+# after it is built, the tiles get a tree of their own, and every group is then balanced
+# by delay buffers (post_cts.tcl). The builder's own balancing is off
+# (-no_insertion_delay): it left the gated groups 150 ps apart. BUFx16f and a BUFx24
+# root 100 um apart take about 50 ps off the BUFx12 tree. Clock wires are estimated on
+# M5 (wire_rc.tcl). TOP_CLOCK_NET_REACH (um) bounds the distance from a clock driver to
+# its loads (clock_balance.tcl): the crossing from the spine to an edge strip past a
+# tile is about 80 um, with no rows in between.
+# The balance delay is made of BUFx2, which gives about 30 ps at SS for 1.7 uW at TT,
+# against 25 ps for 2.7 uW from BUFx4. TOP_CLOCK_TARGET lies 30 ps above the tiles'
+# own arrival (459 ps on the first trial of 1.1), the latest that the top's groups
+# reach without delay once late gate copies are moved to an earlier net.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_GATE_REGION        = 40
 export TOP_GATE_CELL          = ICGx4_ASAP7_75t_L
+export TOP_GATE_LEAF_BUFFER   = BUFx4_ASAP7_75t_L
+export TOP_GATE_LEAF_SINKS    = 16
+export TOP_GATE_DIRECT_SINKS  = 6
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -buf_list BUFx16f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100
+  -buf_list BUFx16f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 100 \
+  -clk_nets {clk cfg_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_TILE_CLOCK_BUFFER  = BUFx16f_ASAP7_75t_L
 export TOP_TILE_TRUNK_STEP    = 120
 export TOP_CLOCK_NET_REACH    = 80
-export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export TOP_CLOCK_DELAY_STEP   = 25
-export TOP_CLOCK_TARGET       = 530
+export TOP_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_DELAY_STEP   = 30
+export TOP_CLOCK_TARGET       = 490
 export TOP_CLOCK_TOLERANCE    = 10
+# Groups that hold the sample port flops are balanced TOP_PORT_CLOCK_ADVANCE ps early.
+# Their long clock wires along the west band shrink less from SS to FF than the delay
+# buffers of the other groups, so at FF they reached their flops after the mean, and
+# hold from the sample ports (no minimum input delay) took about 1,000 buffers at the
+# tree stage in release-1 and in the first trial of 1.1. The sample paths have 157 ps of
+# setup to spare, and the paths from them to the multiples 279 ps (release-1's global
+# route).
+export TOP_PORT_CLOCK_ADVANCE = 20
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 20
 
 # ROUTING
-# TOP_HOLD_TCL is the hold repair one corner a session after global route.
+# TOP_HOLD_TCL is the hold repair one corner a session after global route, with
+# TOP_GRT_HOLD_MARGIN ps to spare.
 # TOP_GRT_SLEW_MARGIN (percent) is the repair margin on slew and capacitance at global
 # route (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export TOP_HOLD_TCL         = $(TOP_FLOW_DIR)/corner_hold.tcl
 export TOP_GRT_SLEW_MARGIN  = 20
+export TOP_GRT_HOLD_MARGIN  = 15
 
 # Rows are filled with plain fillers only. Decap cells carry M1 shapes, and placed
 # after detailed routing they can break spacing to the router's pin access.

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common built_corner.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] macro_hold.tcl]
 
 # ROUTED DATABASE AT ONE CORNER
 # The round at SS starts from the router's result, the round at FF from that of SS.
@@ -181,40 +182,7 @@ if {$misses} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
   }
   if {$corner eq "fast"} {
-    # The SRAM's clock pins take ECO_MACRO_HOLD_UNCERTAINTY ps of hold uncertainty in place
-    # of the clock's own, so that hold at its inputs is repaired with that much more
-    # margin. The worst hold slack at the SRAMs is printed before and after, to show it.
-    set macro_pins {}
-    set macro_insts {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq $::env(ECO_MACRO_MASTER)} {
-        lappend macro_insts [sta::find_instance [$inst getName]]
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getSigType] eq "CLOCK"} {
-            lappend macro_pins [sta::find_pin [$iterm getName]]
-          }
-        }
-      }
-    }
-    if {[llength $macro_pins] == 0} {
-      error "ECO: no clock pin on a $::env(ECO_MACRO_MASTER)"
-    }
-    proc macro_hold {insts} {
-      set worst 1e9
-      foreach inst $insts {
-        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-          set slack [get_property $pin slack_min]
-          if {$slack ne "" && $slack < $worst} {
-            set worst $slack
-          }
-        }
-      }
-      return $worst
-    }
-    set before [macro_hold $macro_insts]
-    set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_pins
-    puts [format "ECO: hold uncertainty %s ps at %d SRAM clock pins, worst SRAM hold %.1f ps, was %.1f ps" \
-      $::env(ECO_MACRO_HOLD_UNCERTAINTY) [llength $macro_pins] [macro_hold $macro_insts] $before]
+    macro_hold_uncertainty $block
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 

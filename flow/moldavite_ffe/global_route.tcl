@@ -34,8 +34,18 @@ proc route_and_estimate {} {
   estimate_parasitics -global_routing
 }
 
+# Routed, the whole tree is slower than its estimate, so the groups are balanced to
+# their median arrival rather than to TOP_CLOCK_TARGET, and no group is moved to
+# another leaf, which would move its routed wire. Against the fixed target the trial route of the tree
+# with gate leaves read nearly every group late, and the balance dropped 443 delay
+# buffers and spread the groups from 362 to 681 ps.
+# The placement is legalized first, since insert_buffer places each new buffer through
+# the detailed placer and stopped with a floating-point fault (in pointOffMacro) when
+# the placer had not yet run in the session.
+detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 route_and_estimate
-balance_clock clock_delay_grt 6 {detailed_placement {*}$::env(TOP_LEGALIZE_ARGS); route_and_estimate}
+balance_clock clock_delay_grt 6 {detailed_placement {*}$::env(TOP_LEGALIZE_ARGS); route_and_estimate} \
+  [median_arrival [ord::get_db_block]] 0
 
 # SCAN ENABLE TREE AND SLEW MARGIN
 # Function mode holds scan_en low, and repair_design skips a constant net, so the

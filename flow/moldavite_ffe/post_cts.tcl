@@ -118,6 +118,12 @@ balance_clock clock_delay_cts 12 {estimate_parasitics -placement}
 detailed_placement
 global_connect
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by placement before the tree existed, so most shift hops
+# crossed between leaves and needed hold buffers. They are stitched again here, leaf
+# by leaf, before any hold repair.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # SETUP IN FUNCTION MODE
 # The flow's SDC leaves scan_en free, which times scan_en into every SE pin at 1 GHz.
 # Setup is repaired first with scan_en held low, as signed off, and the enables of the

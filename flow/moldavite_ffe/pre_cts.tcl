@@ -106,6 +106,72 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 9132 "Clock tree: $clones clock gate copies."
 
+# GATE LEAVES
+# The tree builder gave every gated net a tree of its own, with BUFx24 at each level:
+# 762 of them in release-1, more than half of the top's clock power, for groups of 2 to
+# 68 flops within one gate region. Each gate copy now drives its flops itself where
+# they number TOP_GATE_DIRECT_SINKS or fewer, and otherwise through one
+# TOP_GATE_LEAF_BUFFER for each cluster of at most TOP_GATE_LEAF_SINKS flops, at the
+# cluster's centre. The builder then makes the trees of clk and cfg_clk alone
+# (-clk_nets in CTS_ARGS), and every gated group has the same depth.
+proc count_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [count_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [count_groups [lrange $sorted $half end] $limit]
+}
+
+set leaf_master [[ord::get_db] findMaster $::env(TOP_GATE_LEAF_BUFFER)]
+set leaves 0
+set direct 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$gate getName] drives nothing"
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $::env(TOP_GATE_DIRECT_SINKS)} {
+    incr direct
+    continue
+  }
+  set index 0
+  foreach group [count_groups $sinks $::env(TOP_GATE_LEAF_SINKS)] {
+    set x [expr {round([mean [lmap sink $group {lindex $sink 1}]])}]
+    set y [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
+    set leaf [odb::dbInst_create $block $leaf_master "[$gate getName]_leaf_$index"]
+    set leaf_net [odb::dbNet_create $block "[$net getName]_leaf_$index"]
+    $leaf_net setSigType CLOCK
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    $leaf setLocation [expr {$x - [$leaf_master getWidth] / 2}] $y
+    $leaf setPlacementStatus PLACED
+    incr index
+    incr leaves
+  }
+}
+utl::info FLW 9135 "Clock tree: $leaves gate leaf buffers, $direct gates drive their flops directly."
+
 # CLOCK GATE SIZE
 # A gate whose group is too small for a buffer drives its flops itself, over up to
 # TOP_GATE_REGION um of wire. ICGx1 then takes 100 ps and more, so every gate is sized up.
