@@ -307,11 +307,10 @@ is high in 425 cycles of 512.
      - not measured
      -
 
-Sign-off's power of the whole block splits, in the same run, into the five SRAMs
-(14.09 mW, 2.82 mW each, by their Liberty), the eight tiles (112.51 mW, the macro power
-less the SRAMs'; 14.06 mW a tile) and the top's own cells (22.59 mW). A tile counts
-14.06 mW at the top against 10.94 mW in its own run; the cause of the difference was not
-analysed; the top's total above holds the larger figure.
+Sign-off's power of the whole block splits, in the same run, into the top's own cells
+(22.59 mW) and the macro power (126.60 mW). The macro power holds the eight tiles at
+their own run's 10.94 mW (87.51 mW), the five SRAMs by their Liberty (14.10 mW) and the
+5 mW a macro that the IR analysis plans for each SRAM (25.00 mW).
 
 IR drop
 ~~~~~~~
@@ -342,7 +341,9 @@ With the bump plan above, the static drop is:
      - 1.95%
      -
 
-The top's analysis takes 5 mW for each SRAM, as the requirement sets. With VSS fed by 32
+The top's analysis adds the planned 5 mW to each SRAM's Liberty power (2.82 mW), so
+each SRAM draws about 7.8 mW there, more than the 5 mW that the requirement sets, and
+the drop above is on the safe side. With VSS fed by 32
 bumps instead of 40 the top's VSS drop was 2.52% (``moldavite_ffe-route-1``). The
 earlier top of ``moldavite_ffe-eco-1`` read 2.24% and 2.35% with the same bump plan;
 the difference was not analysed. The trial ``moldavite_ffe-eco-2`` read 1.56% and

@@ -112,12 +112,14 @@ or is left undone.
   by the kit's ``fakeram_256x128`` Liberty, which has a typical view only; at SS and FF
   its delays are derated by 10% each way, so SRAM paths there are estimates. The SRAMs
   have no layout, and the merged GDS holds none.
-- **Power and IR drop are estimates.** The top's power counts each tile as a macro
-  (see the next item but one) and each SRAM by its Liberty; the bumps are a planned map, not the chip's.
+- **Power and IR drop are estimates.** The top's power counts each tile as a macro at
+  its own run's power and each SRAM by its Liberty plus the 5 mW that the IR analysis
+  plans for it; the bumps are a planned map, not the chip's.
 - **Shift-mode power is not measured.**
-- **A tile's power differs between levels.** Sign-off of the top counts 14.06 mW a
-  tile (the macro power less the SRAMs', 112.51 mW for eight), against 10.94 mW in the
-  tile's own run; the cause was not analysed.
+- **The power account was misread.** This list first said that the top counts 14.06 mW
+  a tile. The top's macro power (126.60 mW) holds the tiles at 10.94 mW each, the SRAMs'
+  Liberty power (14.10 mW) and the planned 5 mW a SRAM (25.00 mW), so a tile counts
+  the same at both levels (corrected in release 1.1).
 - **The clock at FF is measured by hand.** ``make top-checks`` runs the flat clock check
   at SS; its run at FF, quoted in :doc:`integration`, is a command run by hand, not a
   make target.

@@ -176,10 +176,13 @@ From each level's ``report.json`` of the sign-off run:
      - 0 (36 of 49 windows)
      - 0 (173 of 861 windows)
 
-The top's power splits into the five SRAMs, 14.09 mW (``power/instances.tsv`` of the
-sign-off run, 2.82 mW each), the eight tiles, 112.51 mW (the macro power of 126.60 mW
-less the SRAMs'), and the top's own cells, 22.59 mW. A tile thus counts 14.06 mW at the
-top against 10.94 mW in its own run; the cause was not analysed.
+The top's power splits into its own cells, 22.59 mW, and the macro power of 126.60 mW
+(``power/instances.tsv`` of the sign-off run). The macro power holds the eight tiles at
+their own run's 10.94 mW (87.51 mW), the five SRAMs by their Liberty (14.10 mW, 2.82 mW
+each) and the 5 mW a macro that the specification plans for the IR analysis, which
+sign-off adds to each SRAM instance (25.00 mW). A tile therefore counts 10.94 mW at the
+top, as in its own run. An earlier version of this record took the macro power less the
+SRAMs' Liberty power as the tiles' share and read 14.06 mW a tile, which was wrong.
 
 Sign-off timing and flat timing over both netlists at the top:
 

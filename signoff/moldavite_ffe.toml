@@ -501,3 +501,20 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds both synchronized resets released in shift mode"
+
+# RELEASE 1.1 POWER GOALS
+# Power on the workload run at TT, with the SRAMs counted as in release 1.0 (their
+# Liberty power plus the 5 mW a macro that the IR analysis plans for).
+[[goal]]
+figure = "power_mw"
+max = 141.0
+
+# The top's own cells are recorded here and held to 17.0 mW by the power breakdown
+# (make power-breakdown-top), which also counts the hold buffers.
+[[goal]]
+figure = "own_cells_power_mw"
+value = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "clock_power_mw"
+max = 5.5
