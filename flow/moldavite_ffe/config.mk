@@ -174,7 +174,7 @@ export SETUP_SLACK_MARGIN     = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export TOP_HOLD_TCL         = $(TOP_FLOW_DIR)/corner_hold.tcl
 export TOP_GRT_SLEW_MARGIN  = 20
-export TOP_GRT_HOLD_MARGIN  = 15
+export TOP_GRT_HOLD_MARGIN  = 5
 
 # Rows are filled with plain fillers only. Decap cells carry M1 shapes, and placed
 # after detailed routing they can break spacing to the router's pin access.

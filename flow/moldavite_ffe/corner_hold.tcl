@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] .. common built_corner.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
-source [file join [file dirname [info script]] macro_hold.tcl]
 
 # HOLD AT ONE CORNER
 # Sign-off times each corner in a session of its own, where the port budgets count from
@@ -13,13 +12,12 @@ set odb $::env(RESULTS_DIR)/5_1_grt.odb
 open_built_corner $odb $::env(HOLD_CORNER) global_route
 source $::env(FASTROUTE_TCL)
 
-# Hold is repaired here with TOP_GRT_HOLD_MARGIN ps to spare, and at FF with the SRAMs'
-# wider uncertainty, so that the routed top meets hold without the ECO. After a repair
-# with 5 ps, the routed top of release-1 read hold at FF down to -9.7 ps, and the ECO's
-# hold round then added 2,655 buffers and routed 34,598 nets again.
-if {$::env(HOLD_CORNER) eq "fast"} {
-  macro_hold_uncertainty [ord::get_db_block]
-}
+# Hold is repaired here with TOP_GRT_HOLD_MARGIN ps to spare. With 15 ps and the SRAMs'
+# 30 ps uncertainty at FF, which would have spared the ECO's hold round, 3,688 endpoints
+# lay below the margin (moldavite_ffe-power-1). A repair on global-route parasitics
+# inserts about two buffers a minute at the top (74 in 36 minutes for 270 endpoints in
+# the flow's own step), so the margin stays at 5 ps and the ECO repairs what routing
+# leaves, on extracted wires.
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 repair_timing_helper -hold
 global_route -start_incremental
