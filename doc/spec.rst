@@ -514,7 +514,9 @@ Scan
 ~~~~
 
 Full scan uses ASAP7 scan flops, swapped in after floorplan and stitched by placement.
-Chains never mix clocks. Every clock gate takes ``scan_en`` on its test enable, so
+Once the clock tree is built, the top's own chains are stitched again, one clock leaf
+and one branch of the tree at a time, so that most shift hops stay on one leaf and need
+no hold buffer. Chains never mix clocks. Every clock gate takes ``scan_en`` on its test enable, so
 shift clocks every flop. ``scan_mode`` holds both synchronized resets released and
 keeps the synchronizer flops out of the chains. Shift runs at 100 MHz on both clocks.
 
@@ -567,9 +569,12 @@ Clock insertion and skew
    * - Skew over every core flop, tiles included
      - 100 ps
 
-The 49 ps left under the cap leave no room for useful skew, and we plan none. The
-top's flops are balanced to the tiles' internal latency, which the tile's timing view
-gives. Flat timing over both netlists is the judge, through the project's insertion and
+The 49 ps left under the cap leave little room for useful skew. The top's flops are
+balanced to the tiles' internal latency, which the tile's timing view gives, with one
+exception: the groups that hold the sample port flops are balanced 20 ps early at SS,
+since their clock wires along the west band shrink less towards FF than the other
+groups' delay buffers, and the sample ports have no minimum input delay to meet hold
+with. Their paths to the multiples have over 250 ps of setup to spare. Flat timing over both netlists is the judge, through the project's insertion and
 skew script.
 
 Tile ports

@@ -248,3 +248,34 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - 0 (global route)
      - 0 (router); sign-off DRC pass
      - 81,401 (die), 42,698 (cells)
+   * - ``release-1-rebuild``
+     - both
+     - ``make -j 3 signoff`` of ``9658913`` (release 1.0) on a new machine, the start of
+       1.1: SIGNOFF PASS at both levels, every figure equal to ``release-1``; power
+       account and shift power measured on it
+     - +88.3 (tile); +30.5 (top)
+     - 0
+     - +18.0 (tile); +4.5 (top)
+     - 0 (global route)
+     - 0 (router); sign-off DRC pass
+     - 4,740.3 and 81,401 (die)
+   * - ``ffe_tile-power-1``
+     - tile
+     - from the tree stage: BUFx6f leaves, no dummy loads, RVT and x1 recovery, 12 ps
+       hold margin; sign-off (SIGNOFF PASS, 10.34 mW)
+     - +49.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0 (router); sign-off DRC pass
+     - 4,740.3 (die), 21,071 (cells)
+   * - ``moldavite_ffe-power-1``
+     - top
+     - trials of the clock tree stage and global route: gate leaves, BUFx2 delay,
+       scan order by clock leaf; no detailed route
+     -
+     -
+     -
+     -
+     -
+     - 81,401 (die)
