@@ -283,9 +283,11 @@ a 16 um pad. The chip's bump map must feed the block at least this densely on ea
 Power by mode
 ~~~~~~~~~~~~~
 
-Both figures are the total power that sign-off's IR analysis reports, computed at TT
-with the switching activity of the testbench's ``workload`` run, in which ``adc_valid``
-is high in 425 cycles of 512.
+The function figures are the total power that sign-off's IR analysis reports,
+computed at TT with the switching activity of the testbench's ``workload`` run, in which
+``adc_valid`` is high in 425 cycles of 512. The shift figures come from a simulation of
+the final netlists in which every chain shifts random data, timed at TT with the shift
+SDC; they leave out the capture cycles and the SRAMs' planned 5 mW.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +304,14 @@ is high in 425 cycles of 512.
      - whole block
      - 149.2 mW
      - sign-off of ``release-1``
-   * - Shift
-     - whole block
-     - not measured
-     -
+   * - Shift, 100 MHz, chains shifting random data
+     - one tile
+     - 1.56 mW
+     - ``release-1-rebuild`` (``make shift-power-tile``)
+   * - Shift, 100 MHz, chains shifting random data
+     - whole block (SRAMs by their Liberty only)
+     - 19.27 mW
+     - ``release-1-rebuild`` (``make shift-power-top``)
 
 Sign-off's power of the whole block splits, in the same run, into the top's own cells
 (22.59 mW) and the macro power (126.60 mW). The macro power holds the eight tiles at
@@ -498,5 +504,6 @@ commit (``release-1``), and ``signoff run --release`` passes on both. ``signoff/
 lists what stays open, and ``doc/release.rst`` what limits the figures. For integration
 these matter most:
 
-- Power in shift mode has not been measured.
+- Release 1.1 (lower power) is not cut; its tile is signed off at 10.34 mW, and its top
+  has not been routed (``doc/release.rst``). The figures here are release 1.0's.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

@@ -1,8 +1,48 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 lowers power at 1.0 GHz with the same function, outlines and limits. It is
+not cut: its release run (``runs/release-1.1.rst``) took the tile to SIGNOFF PASS and
+was stopped after the top's global route, before detailed route. Release 1.0 stays the
+signed-off release and builds from ``b1781aa``.
+
+What 1.1 changes, on main from commit ``646c919``:
+
+- **Tile power recovery.** BUFx6f clock leaves, no dummy loads, logic with over 150 ps
+  of setup slack moved to RVT and to x1 AO21/AO22, and a 12 ps hold margin in place of
+  20. The tile measures 10.34 mW against 10.94 mW, with setup +49.3 ps at SS and hold
+  +9.8 ps at FF (``ffe_tile-power-1``, equal in ``release-1.1``).
+- **Top clock tree.** Each gate copy drives its flops through BUFx4 leaves, one for up
+  to 16 flops, in place of the builder's gated trees of BUFx24. The balance uses BUFx2
+  delay buffers, a target of 490 ps, moves a late group to an earlier net of the tree,
+  and balances the sample port groups 20 ps early. At global route the groups are
+  balanced to their median arrival. In a placement estimate at TT the tree's cells fall
+  from 9.37 to 4.40 mW (``moldavite_ffe-power-1``).
+- **Scan order.** The top's eight chains are stitched again after the tree, one clock
+  leaf and branch at a time: 4,617 of 5,108 hops stay on one leaf, and the tree stage
+  inserts 2,415 hold buffers against 3,930 in 1.0.
+- **Views.** ``make views`` reads the final files and no longer runs the flow's finish.
+- **Power account.** ``make power-breakdown-tile`` and ``power-breakdown-top`` split
+  sign-off's power by unit and class, and ``make shift-power-tile`` and
+  ``shift-power-top`` measure scan shift at 100 MHz. The 1.0 account below is corrected.
+
+Open in 1.1:
+
+- The top has no routed database with the 1.1 flow, so its power, clock power, own-cell
+  power and final hold buffer count have no sign-off figure.
+- The hold buffers exceed the 2,500 target before routing (2,711). Most serve the
+  sample ports, which have no minimum input delay, and the SRAM inputs.
+- The flow's hold repair after global route legalizes the whole top every ten moves,
+  and took 70 minutes where 1.0's took 3. The cause was not found.
+
 Release 1.0
-===========
+-----------
 
 Version
--------
+~~~~~~~
 
 Moldavite-FFE 1.0 is commit ``b1781aa`` (``b1781aa49b24fdc060286af715b5e9a7910ea509``).
 Its figures come from one ``make -j 3 signoff`` of that commit from a clean checkout,
@@ -10,7 +50,7 @@ run ``release-1`` (``runs/release-1.rst``). The commits after it change records,
 documents and the pending list only; none changes a file that the build reads.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +82,7 @@ by ``make signoff`` (or ``make views``) into ``build/ffe_tile/views`` and
 :doc:`integration`.
 
 Sign-off
---------
+~~~~~~~~
 
 From run ``release-1`` (``runs/release-1.rst``): one uninterrupted ``make -j 3 signoff``
 of ``b1781aa`` from a clean checkout, 1 hour 44 minutes on 15 cores, then ``signoff run
@@ -96,7 +136,7 @@ of ``b1781aa`` from a clean checkout, 1 hour 44 minutes on 15 cores, then ``sign
      - PASS
 
 Known misses and limits
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 No item of either level's sign-off is open or waived. What follows limits the figures
 or is left undone.

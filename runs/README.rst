@@ -279,3 +279,13 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      -
      - 81,401 (die)
+   * - ``release-1.1``
+     - both
+     - ``make -j 3 signoff`` of ``646c919``: tile to SIGNOFF PASS (10.34 mW); top through
+       the tree stage and global route, stopped before detailed route
+     - +49.3 (tile); +22.9 (top, tree stage)
+     - 0
+     - +9.8 (tile); +4.2 (top, tree stage, FF)
+     -
+     - 0 (tile router); tile sign-off DRC pass
+     - 4,740.3 (tile die), 21,071 (tile cells)

@@ -15,9 +15,9 @@ source $::env(FASTROUTE_TCL)
 # Hold is repaired here with TOP_GRT_HOLD_MARGIN ps to spare. With 15 ps and the SRAMs'
 # 30 ps uncertainty at FF, which would have spared the ECO's hold round, 3,688 endpoints
 # lay below the margin (moldavite_ffe-power-1). A repair on global-route parasitics
-# inserts about two buffers a minute at the top (74 in 36 minutes for 270 endpoints in
-# the flow's own step), so the margin stays at 5 ps and the ECO repairs what routing
-# leaves, on extracted wires.
+# inserts about four buffers a minute at the top (296 in 70 minutes for 270 endpoints
+# in the flow's own step, release-1.1), so the margin stays at 5 ps and the ECO repairs
+# what routing leaves, on extracted wires.
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 repair_timing_helper -hold
 global_route -start_incremental

@@ -11,24 +11,29 @@ ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 
 ![Routed top level, release-1](doc/images/moldavite_ffe_routed.png)
 
-**Status: release 1.0, cut at commit `b1781aa`; both levels give SIGNOFF PASS.** One
-uninterrupted `make -j 3 signoff` of that commit from a clean checkout (run
-`release-1`, 1 hour 44 minutes on 15 cores) built both levels to GDS, with the top's
-ECO and swap stage, wrote the hand-off views of both levels, passed the project's checks
-(flat timing at SS and FF over both netlists, flat clock, feeder fanout, SLVT share,
-channels, floorplan) and the scan flush of all 24 chains, and ended with SIGNOFF PASS
-on the tile (26 checks) and on the top (28 checks). `signoff run --release` then gave
-SIGNOFF PASS on both (27 and 29 checks). Every figure below comes from that run unless
-its row names another; its figures equal those of the earlier stage-by-stage rebuilds
-(`ffe_tile-clean-1`, `moldavite_ffe-clean-2`). The RTL is frozen at commit `40244ea`.
-No sign-off item is open or waived; what limits the figures (sampled DRC, LVS by trace,
-black-box SRAMs with typical-only views, power and IR estimates) is listed in
-`doc/release.rst`, and `signoff/pending` keeps one weakness of the make targets.
+**Status: release 1.0 (commit `b1781aa`) is the signed-off release; both levels give
+SIGNOFF PASS.** Its figures are those of run `release-1`; a rebuild of 1.0 on a new
+machine (`release-1-rebuild`) gave the same figures. The RTL is frozen at commit
+`40244ea`.
+
+**Release 1.1, which lowers power at the same function, clock and outlines, is not
+cut.** Its flow changes are on main: the tile's power recovery (10.94 to 10.34 mW,
+SIGNOFF PASS, `ffe_tile-power-1`), the top's gate leaves in place of the builder's
+gated trees with BUFx2 balance delay, the scan chains stitched again by clock leaf
+after the tree, the corrected power account with a breakdown by unit and class, and
+shift power. Its release run (`release-1.1`) took the tile to SIGNOFF PASS at
+10.34 mW and the top through its clock tree and global route, and was stopped in the
+top's corner hold session after global route, before detailed route. The flow's hold
+repair at global route had legalized the whole placement every ten moves and taken 70
+minutes, which left no time to finish. The top has therefore no routed database and no sign-off
+figure with the 1.1 flow; `signoff/pending` lists what is open.
 
 ## Targets and results
 
-Every figure names the run that made it (`runs/`). Tile figures come from its full
-sign-off run unless the run says otherwise.
+These are release 1.0's figures, the signed-off state. Every figure names the run that
+made it (`runs/`). Tile figures come from its full sign-off run unless the run says
+otherwise. With the 1.1 flow the tile keeps every target (setup +49.3 ps at SS, hold
++9.8 ps at FF, stage balance 9.1 ps, latest flop 196.9 ps, `release-1.1`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -66,10 +71,29 @@ top in `release-1`), as `signoff` draws them, and treats its black-box
 SRAMs by their LEF pins. It leaves out the markers of rules that stock blocks break
 too (87,252 markers in 18 rules at the top), as the requirement allows for ASAP7.
 Its LVS traces the GDS's metal and vias to the cells' pins (ASAP7 has no LVS deck) and
-takes the tiles and SRAMs by their pins. The top's power (149.2 mW on the workload run
-at TT) counts each tile as a macro, at 14.06 mW a tile against 10.94 mW in the tile's
-own run (cause not analysed), and the SRAMs by their Liberty, so power and IR drop are
-estimates.
+takes the tiles and SRAMs by their pins. The top's power counts each tile as a macro at
+its own run's power, and each SRAM by its Liberty (2.82 mW) plus the 5 mW a macro that
+the specification plans for the IR analysis, so power and IR drop are estimates. The
+1.0 documents read 14.06 mW a tile at the top; that was a misreading of this account,
+and a tile counts the same at both levels.
+
+## Release 1.1 power targets
+
+| Figure | 1.0 (`release-1`) | 1.1 target | 1.1 result | Run |
+|---|---|---|---|---|
+| Top `power_mw`, same workload, same SRAM account | 149.19 mW | at most 141 mW | not measured (top not routed) | `release-1.1` |
+| Top's own cells (`power_mw` less `macro_power_mw`) | 22.59 mW | at most 17.0 mW | not measured | `release-1.1` |
+| Top `clock_power_mw` | 8.46 mW | at most 5.5 mW | not measured; the tree's cells 9.37 to 4.40 mW in a placement estimate at TT | `moldavite_ffe-power-1` |
+| Hold buffers at the top (cells named `hold*`) | 9,156 | at most 2,500 | missed: 2,711 before routing (2,415 at the tree stage, 296 at global route) | `release-1.1` |
+| Tile `power_mw` | 10.94 mW | at most 10.4 mW | 10.34 mW, SIGNOFF PASS | `release-1.1`, `ffe_tile-power-1` |
+| Shift power at 100 MHz, whole block | not measured | measured | 19.27 mW (1.0's databases) | `release-1-rebuild` |
+
+The top's power account in 1.0 is 87.51 mW for the eight tiles at their own run's
+10.94 mW, 14.10 mW for the SRAMs by their Liberty, 25.00 mW for the 5 mW a SRAM that the
+IR analysis plans, and 22.59 mW for the top's own cells (`make power-breakdown-top` on
+`release-1-rebuild`). Of the last, the clock network took 8.46 mW and the 9,156 hold
+buffers 1.90 mW. The goals of 1.1 stand in `signoff/moldavite_ffe.toml` and
+`signoff/ffe_tile.toml`; the locked limits are unchanged.
 
 ## Building
 
@@ -87,8 +111,8 @@ sign-off's early checks on both levels (the top on its synthesized netlist). The
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
-beside the flow's runs, and in 7 minutes (393 s) at commit `0f6428c` on 15 cores with
-nothing beside it; the commits after `b1781aa` change only records and documents.
+beside the flow's runs, and in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
+single-threaded hold repair of `release-1.1`.
 
     make -j 3 signoff
 
@@ -117,7 +141,14 @@ route, so that it can be taken up again at the ECO.
 | `make top-checks`, `make top-checks-bad` | Flat timing and clock, feeder fanout, SLVT share, channels and floorplan of the routed top; each again on a bad copy, where it must fail |
 | `make scan-flush-top` | Shift through the 24 top chains in Icarus, the tiles by their netlist |
 | `make signoff` | Both levels from a clean checkout to GDS, sign-off and the project's checks |
+| `make power-breakdown-tile`, `make power-breakdown-top` | Each level's sign-off power by unit and class, with the cell count of each class (hold buffers among them) |
+| `make shift-power-tile`, `make shift-power-top` | Power in scan shift at 100 MHz and TT, from a netlist simulation of random shifting |
+| `make power-checks-bad`, `make scan-reorder-bad` | The power scripts and the top's scan reorder, each on a bad input, where it must fail |
 | `make views`, `make views-bad` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
+
+With the 1.1 flow, `make -j 3 signoff` has not finished: in `release-1.1` the tile
+took 27 minutes to SIGNOFF PASS, and the top's hold repair after global route took 70
+minutes for 270 endpoints, where 1.0's took 3.
 
 `build/` holds every result and is never committed.
 
@@ -130,7 +161,7 @@ route, so that it can be taken up again at the ECO.
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS settings, floorplan, grid, scan and clock scripts by level |
-| `scripts/` | The project's own checks (stage balance, floorplan, clock insertion, Vt share, flat timing and clock, feeder fanout, channels, scan flush) |
+| `scripts/` | The project's own checks (stage balance, floorplan, clock insertion, Vt share, flat timing and clock, feeder fanout, channels, scan flush) and power account (breakdown, shift power) |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
