@@ -172,6 +172,7 @@ export SETUP_SLACK_MARGIN     = 20
 # TOP_GRT_SLEW_MARGIN (percent) is the repair margin on slew and capacitance at global
 # route (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 export TOP_HOLD_TCL         = $(TOP_FLOW_DIR)/corner_hold.tcl
 export TOP_GRT_SLEW_MARGIN  = 20
 export TOP_GRT_HOLD_MARGIN  = 5

@@ -14,12 +14,16 @@ source $::env(FASTROUTE_TCL)
 
 # Hold is repaired here with TOP_GRT_HOLD_MARGIN ps to spare. With 15 ps and the SRAMs'
 # 30 ps uncertainty at FF, which would have spared the ECO's hold round, 3,688 endpoints
-# lay below the margin (moldavite_ffe-power-1). A repair on global-route parasitics
-# inserts about four buffers a minute at the top (296 in 70 minutes for 270 endpoints
-# in the flow's own step, release-1.1), so the margin stays at 5 ps and the ECO repairs
-# what routing leaves, on extracted wires.
+# lay below the margin (moldavite_ffe-power-1), so the margin stays at 5 ps and the ECO
+# repairs what routing leaves, on extracted wires. The input port nets are held during
+# the repair (port_nets.tcl): buffered at the port, each repair legalized the whole
+# placement, and this step took 123 s for 5 buffers on release-1.1's database; held, 5 s
+# (moldavite_ffe-hold-1).
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+source [file join [file dirname [info script]] port_nets.tcl]
+pin_port_nets
 repair_timing_helper -hold
+free_port_nets
 global_route -start_incremental
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 global_route -end_incremental

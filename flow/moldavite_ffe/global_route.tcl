@@ -80,3 +80,9 @@ report_check_types -max_slew -max_capacitance -violators
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_case_analysis 0 [get_ports scan_en]
+
+# PORT NETS HELD DURING THE FLOW'S HOLD REPAIR
+# The flow's own repair follows this script, on global-route parasitics. The input port
+# nets are held there (port_nets.tcl) and freed again in POST_GLOBAL_ROUTE_TCL.
+source [file join [file dirname [info script]] port_nets.tcl]
+pin_port_nets

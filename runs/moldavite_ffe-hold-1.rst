@@ -1,0 +1,59 @@
+moldavite_ffe-hold-1: why the top's hold repair at global route legalized every few moves
+=======================================================================================
+
+What was run
+------------
+
+Trials on a copy of ``5_1_grt.odb`` from the stopped release run ``release-1.1`` (commit
+``646c919``), in sessions like ``flow/moldavite_ffe/corner_hold.tcl`` at FF with
+global-route parasitics, on 2026-12-23:
+
+1. ``repair_timing -hold`` at a 12 ps margin with the resizer's hold debug output at
+   level 3 and a cap of four buffers.
+2. The same at a cap of 101 buffers, with every input port net marked ``dont_touch``.
+3. ``corner_hold.tcl`` itself at FF (5 ps margin), with the port nets held by
+   ``flow/moldavite_ffe/port_nets.tcl``.
+
+What it showed
+--------------
+
+In trial 1 the repair started at ``u_ingress/in_data[353]/D``. Its debug line names the
+net it buffers::
+
+   [DEBUG RSZ-repair_hold]  adc_data[353] hold_slack=12.471/2.221 setup_slack=402.641/405.016 fanouts=1
+   [DEBUG RSZ-repair_hold]  insert hold14052
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   Movements Summary
+
+Each of the first four buffers went on an input port's own net (``adc_data[353]``,
+``[352]``, ``[355]``, ``[350]``), where the resizer places it at the port, and each was
+followed by a legalization of the whole placement (35,413 cells). Buffers on nets
+inside the core (``u_ram_4/hold14056`` and on) were followed by none. So the repair
+is slow exactly where it buffers a port net: in ``release-1.1`` the endpoints were
+mostly the sample-port flops ``u_ingress/in_data[*]``, hence 70 minutes for 296
+buffers, where release 1.0's repair began at SRAM and scan inputs.
+
+Every input port of the top drives one buffer inside the core (489 ports a
+``BUFx2_ASAP7_75t_R``, the rest clock, reset and scan enable buffers), so the port net
+itself need not take the hold buffer.
+
+Trial 2, with the port nets held: 101 buffers in 5 s, no legalization, and the
+repair of ``in_data[353]`` done within the first ten iterations (behind the port's
+buffer).
+
+Trial 3: ``Port nets: 506 input port nets held during hold repair, 0 left free``;
+5 buffers in 5 s (``release-1.1``: 123 s), worst hold at FF +5.03 ps; the whole step
+took 23 s.
+
+What changed
+------------
+
+``flow/moldavite_ffe/port_nets.tcl`` holds each input port net that drives only buffers
+and inverters during hold repair on global-route parasitics: from the end of
+``global_route.tcl`` through the flow's own repair to ``global_route_post.tcl``
+(``POST_GLOBAL_ROUTE_TCL``), and around the corner hold's repair. The mark is taken
+off before each database is written, so detailed routing and the ECO may still buffer
+the port nets.
+
+Not run here: the flow's own global-route step with the change. The release run that
+follows is its first full use.
