@@ -57,3 +57,25 @@ the port nets.
 
 Not run here: the flow's own global-route step with the change. The release run that
 follows is its first full use.
+
+Delay cells for hold repair
+---------------------------
+
+A fourth trial, on a copy of ``release-1.1``'s ``4_1_cts.odb`` with both corners loaded
+and placement parasitics as at the tree stage: the tree stage's own hold buffers (named
+``hold*``, 2,420 found) were removed with ``remove_buffers``, the placement legalized,
+and hold repaired again at a 5 ps margin (setup margin 20 ps), once with the platform's
+list of cells not to use and once with ``HB1xp67`` to ``HB4xp67`` (RVT) freed:
+
+=============================  ===============================  ============
+Cells allowed                  Hold cells inserted              Hold WNS
+=============================  ===============================  ============
+platform's list                2,420 ``BUFx2_ASAP7_75t_R``      +5.00 ps
+delay cells freed              1,083 ``HB4xp67_ASAP7_75t_R``    +5.00 ps
+=============================  ===============================  ============
+
+The top's hold repairs (tree stage, corner hold, ECO) now free those cells for their own
+length (``flow/moldavite_ffe/hold_cells.tcl``, ``TOP_HOLD_CELLS``); the flow's own
+repair at global route keeps the platform's list. The corner hold at FF on
+``release-1.1``'s global-route database then inserted 5 ``HB4xp67`` at the same slack.
+Routing, extraction and sign-off of the delay cells were not part of these trials.

@@ -21,8 +21,9 @@ source $::env(FASTROUTE_TCL)
 # (moldavite_ffe-hold-1).
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 source [file join [file dirname [info script]] port_nets.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 pin_port_nets
-repair_timing_helper -hold
+with_hold_cells {repair_timing_helper -hold}
 free_port_nets
 global_route -start_incremental
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
