@@ -74,8 +74,38 @@ platform's list                2,420 ``BUFx2_ASAP7_75t_R``      +5.00 ps
 delay cells freed              1,083 ``HB4xp67_ASAP7_75t_R``    +5.00 ps
 =============================  ===============================  ============
 
-The top's hold repairs (tree stage, corner hold, ECO) now free those cells for their own
-length (``flow/moldavite_ffe/hold_cells.tcl``, ``TOP_HOLD_CELLS``); the flow's own
-repair at global route keeps the platform's list. The corner hold at FF on
-``release-1.1``'s global-route database then inserted 5 ``HB4xp67`` at the same slack.
-Routing, extraction and sign-off of the delay cells were not part of these trials.
+The top's hold repairs (tree stage, corner hold, ECO) then freed those cells for their
+own length, ``TOP_HOLD_CELLS``; the flow's own repair at global route keeps the
+platform's list. The corner hold at FF on ``release-1.1``'s global-route database then
+inserted 5 ``HB4xp67`` at the same slack.
+
+Two release starts, and the port nets at every hold repair
+----------------------------------------------------------
+
+``release-1.1b`` (``make -j 3 signoff`` of ``62f32de``, port nets held at global route
+only, BUFx2 hold buffers) reached the ECO's swap stage, and its check stopped the run::
+
+   ECO swap: 1 cells swapped, setup WNS 12.3 ps at slow, 2 slew and 0 capacitance violations
+   Error: eco_swap.tcl, 152 ECO swap: the swapped top misses setup or a limit at slow
+
+The two pins were ``input335/A`` (344.3 ps) and ``input329/A`` (324.2 ps, limit
+320 ps) at SS. Each is a port's input buffer, which stands beside its flop about 73 um
+inside the core; the ECO's hold round at FF (port nets free there) had put a BUFx2
+(``hold14311``, ``hold14336``) at the port, which then drove the whole wire. The
+global-route hold repair took 58 s for 299 buffers in this run (``release-1.1``: 70
+minutes).
+
+``release-1.1c`` (``make -j 3 signoff`` of ``22aaa1a``, delay cells free at the tree
+stage, corner hold and ECO) was stopped at the flow's hold repair after global route.
+Its tree stage inserted 1,080 ``HB4xp67``, but at the port too, where the weak cell
+drove the same long wires: the slew repair before global route then found 276
+violations (``release-1.1b``: 189) and resized 124 drivers, and the flow's repair met
+416 endpoints down to -57.0 ps (``u_ingress/in_data[73]/D``), where ``release-1.1b``
+met 270 down to -19.4 ps.
+
+So every hold repair of the top now holds the input port nets
+(``flow/moldavite_ffe/hold_repair.tcl``, ``with_hold_repair``, with the delay cells).
+On ``release-1.1``'s tree-stage database as in the fourth trial, held: 1,124
+``HB4xp67``, none on a port net, hold WNS +5.00 ps; the estimate then shows six slew
+misses, four of them at tile ``scan_in`` pins (limit 100 ps, up to 152.2 ps) behind a
+delay cell, which the slew repair before global route resizes.

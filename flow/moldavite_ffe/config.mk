@@ -164,7 +164,7 @@ export TOP_CLOCK_TOLERANCE    = 10
 # route).
 export TOP_PORT_CLOCK_ADVANCE = 20
 export HOLD_SLACK_MARGIN      = 5
-# Delay cells that hold repair may use, though the platform bars them (hold_cells.tcl).
+# Delay cells that hold repair may use, though the platform bars them (hold_repair.tcl).
 export TOP_HOLD_CELLS         = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 20
 

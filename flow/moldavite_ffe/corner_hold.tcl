@@ -20,11 +20,8 @@ source $::env(FASTROUTE_TCL)
 # placement, and this step took 123 s for 5 buffers on release-1.1's database; held, 5 s
 # (moldavite_ffe-hold-1).
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
-source [file join [file dirname [info script]] port_nets.tcl]
-source [file join [file dirname [info script]] hold_cells.tcl]
-pin_port_nets
-with_hold_cells {repair_timing_helper -hold}
-free_port_nets
+source [file join [file dirname [info script]] hold_repair.tcl]
+with_hold_repair {repair_timing_helper -hold}
 global_route -start_incremental
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 global_route -end_incremental

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. common built_corner.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] macro_hold.tcl]
-source [file join [file dirname [info script]] hold_cells.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 # ROUTED DATABASE AT ONE CORNER
 # The round at SS starts from the router's result, the round at FF from that of SS.
@@ -185,7 +185,7 @@ if {$misses} {
   if {$corner eq "fast"} {
     macro_hold_uncertainty $block
   }
-  with_hold_cells {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose}
+  with_hold_repair {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose}
 
   # Cells that the repair left alone keep their place
   set locked {}

@@ -137,6 +137,7 @@ repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
 set ::env(FLOW_SCAN_EN_FREE) 1
 
-# The shared step repairs setup, then hold, with the delay cells free (hold_cells.tcl).
-source [file join [file dirname [info script]] hold_cells.tcl]
-with_hold_cells {source [file join [file dirname [info script]] .. common post_cts.tcl]}
+# The shared step repairs setup, then hold, as every hold repair of the top
+# (hold_repair.tcl).
+source [file join [file dirname [info script]] hold_repair.tcl]
+with_hold_repair {source [file join [file dirname [info script]] .. common post_cts.tcl]}

@@ -1,0 +1,38 @@
+# SETTING OF EVERY HOLD REPAIR AT THE TOP
+# The tree stage, the corner hold and the ECO run their hold repair inside
+# with_hold_repair; the flow's own repair at global route gets the same port nets held
+# by global_route.tcl and global_route_post.tcl, but keeps the platform's cells.
+source [file join [file dirname [info script]] port_nets.tcl]
+
+# DELAY CELLS
+# The platform's list of cells not to use bars every cell of fractional drive (*xp*),
+# the delay cells HB1xp67 to HB4xp67 with them, so the resizer repaired hold with chains
+# of BUFx2. The delay cells named in TOP_HOLD_CELLS are freed for the repair's own
+# length only; the resizer then picks the one with the most delay for its area. On
+# release-1.1's tree-stage database, with the tree stage's own hold buffers taken out
+# and hold repaired again at 5 ps, BUFx2 alone took 2,420 cells and the delay cells
+# 1,083 HB4xp67 at the same worst slack (moldavite_ffe-hold-1). Setup, slew and power
+# repair keep the platform's list.
+#
+# INPUT PORT NETS
+# Hold repair buffers the first net of a missed path, which on a path from an input
+# port is the port's own net, and places the buffer at the port. Each input buffer of
+# the top stands beside the flop that it feeds, up to 75 um inside the core, so a hold
+# buffer at the port drives that whole wire: in release-1.1b two BUFx2 that the ECO put
+# there left 344 and 324 ps of slew at the input buffers (limit 320 ps), and a weak
+# HB4xp67 there broke the slew limit at global route, where repair_design resized it
+# away and hold had to be repaired again. The port nets are therefore held during
+# every hold repair (port_nets.tcl), and the buffers go behind each port's input
+# buffer, beside the flop.
+proc with_hold_repair {body} {
+  set cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
+  if {![llength $cells]} {
+    error "with_hold_repair: no cell matches TOP_HOLD_CELLS ($::env(TOP_HOLD_CELLS))"
+  }
+  pin_port_nets
+  unset_dont_use $cells
+  set failed [catch {uplevel 1 $body} result options]
+  set_dont_use $cells
+  free_port_nets
+  return -options $options $result
+}
