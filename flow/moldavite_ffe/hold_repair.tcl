@@ -32,7 +32,9 @@ proc with_hold_repair {body} {
   pin_port_nets
   unset_dont_use $cells
   set failed [catch {uplevel 1 $body} result options]
-  set_dont_use $cells
+  # The platform's list is applied again as a whole, which bars the freed delay cells
+  # again and leaves a freed cell that the list allows (BUFx2) allowed.
+  set_dont_use $::env(DONT_USE_CELLS)
   free_port_nets
   return -options $options $result
 }
