@@ -164,8 +164,9 @@ export TOP_CLOCK_TOLERANCE    = 10
 # route).
 export TOP_PORT_CLOCK_ADVANCE = 20
 export HOLD_SLACK_MARGIN      = 5
-# Delay cells that hold repair may use, though the platform bars them (hold_repair.tcl).
-export TOP_HOLD_CELLS         = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
+# Cells that hold repair may use besides the platform's list (hold_repair.tcl): BUFx2,
+# which the list already allows, so the repair keeps the platform's cells.
+export TOP_HOLD_CELLS         = */BUFx2_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 20
 
 # ROUTING
