@@ -206,6 +206,10 @@ export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 15
 export ECO_MACRO_MASTER     = fakeram_256x128
 export ECO_MACRO_HOLD_UNCERTAINTY = 30
+# The flops of the sample ports take ECO_PORT_HOLD_UNCERTAINTY ps of hold uncertainty in
+# the FF round (macro_hold.tcl), 20 ps over the clock's own 10 ps.
+export ECO_PORT_HOLD_PORTS       = adc_data[*] adc_valid
+export ECO_PORT_HOLD_UNCERTAINTY = 30
 # Hold misses left after the reroute are mended by swapping LVT cells on their paths to
 # RVT in place (eco_swap.tcl) until each endpoint has ECO_SWAP_HOLD_MARGIN ps at FF;
 # the swapped top must still meet setup and the limits at SS.

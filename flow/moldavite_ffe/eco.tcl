@@ -184,6 +184,7 @@ if {$misses} {
   }
   if {$corner eq "fast"} {
     macro_hold_uncertainty $block
+    port_hold_uncertainty $::env(ECO_PORT_HOLD_PORTS)
   }
   with_hold_repair {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose}
 

@@ -36,3 +36,78 @@ proc macro_hold_uncertainty {block} {
   puts [format "Hold uncertainty %s ps at %d SRAM clock pins, worst SRAM hold %.1f ps, was %.1f ps" \
     $::env(ECO_MACRO_HOLD_UNCERTAINTY) [llength $macro_pins] [macro_hold $macro_insts] $before]
 }
+
+# SAMPLE PORT HOLD UNCERTAINTY
+# The flops that capture the sample ports take ECO_PORT_HOLD_UNCERTAINTY ps of hold
+# uncertainty at their clock pins in place of the clock's own. The ECO's full reroute
+# moved hold on these paths by up to 24 ps: the FF round left them at its 15 ps margin,
+# and once routed again u_ingress/in_data[322]/D read -8.6 ps (release-1.1e) and
+# u_ingress/in_data[284]/D -5.8 ps (release-1.1b), more than the threshold swap can
+# mend on a path whose only cells are the port's buffer, RVT hold buffers and the
+# capturing flop. Returns nothing; prints the worst hold at those flops before and after.
+proc port_hold_uncertainty {ports} {
+  set block [ord::get_db_block]
+  # From each port through buffers and inverters to the flops that capture it
+  set nets {}
+  foreach pattern $ports {
+    set matched [get_ports -quiet $pattern]
+    if {![llength $matched]} {
+      error "port_hold_uncertainty: no port matches $pattern"
+    }
+    foreach port $matched {
+      lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+    }
+  }
+  set clock_pins {}
+  set data_pins {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} {
+          error "port_hold_uncertainty: [$inst getName] has no CLK pin"
+        }
+        lappend clock_pins [sta::find_pin [$clock getName]]
+        lappend data_pins [sta::find_pin [$iterm getName]]
+        continue
+      }
+      set cell [sta::find_liberty_cell [$master getName]]
+      if {$cell ne "NULL" && $cell ne "" && ([$cell is_buffer] || [$cell is_inverter])
+          && [dict size $seen] < 100000 && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if {[llength $clock_pins] == 0} {
+    error "port_hold_uncertainty: no flop captures $ports"
+  }
+  set before [port_hold $data_pins]
+  set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) $clock_pins
+  puts [format "Hold uncertainty %s ps at %d flops on the sample ports, worst hold there %.1f ps, was %.1f ps" \
+    $::env(ECO_PORT_HOLD_UNCERTAINTY) [llength $clock_pins] [port_hold $data_pins] $before]
+}
+
+proc port_hold {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
