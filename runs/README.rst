@@ -289,3 +289,54 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 (tile router); tile sign-off DRC pass
      - 4,740.3 (tile die), 21,071 (tile cells)
+   * - ``moldavite_ffe-hold-1``
+     - top
+     - trials of hold repair on ``release-1.1``'s databases: port nets held (123 s to
+       5 s for the corner hold), delay cells at the tree stage (2,420 BUFx2 to 1,083
+       HB4xp67)
+     -
+     -
+     - +5.0 (tree stage and corner hold, FF)
+     -
+     -
+     - 81,401 (die)
+   * - ``release-1.1b``
+     - both
+     - ``make -j 3 signoff`` of ``62f32de``: tile SIGNOFF PASS; top through the ECO,
+       stopped by the swap stage's check (2 slew misses at SS)
+     - +12.3 (top, after the ECO)
+     - 0
+     - +2.7 (top, after the swap)
+     -
+     - 0 (tile router); tile sign-off DRC pass
+     - 81,401 (die)
+   * - ``release-1.1c``
+     - both
+     - ``make -j 3 signoff`` of ``22aaa1a``: tile SIGNOFF PASS; top stopped by hand in
+       the hold repair at global route (-57.0 ps)
+     - +23.9 (top, tree stage)
+     - 0
+     - -57.0 (top, global route, before repair)
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die)
+   * - ``release-1.1d``
+     - both
+     - ``make -j 3 signoff`` of ``881fd4b``: tile SIGNOFF PASS; top through the ECO,
+       stopped by the swap stage's check (2 slew misses at SS); 4,625 hold cells
+     - +6.5 (top, after the ECO)
+     - 0
+     - +4.9 (top, after the ECO)
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die)
+   * - ``release-1.1e``
+     - both
+     - ``make -j 3 signoff`` of ``add4d56``: tile SIGNOFF PASS; top through the ECO,
+       stopped by the swap stage (hold -9.4 ps at a sample port flop); 7,292 hold cells
+     -
+     -
+     - -8.6 (top, after the ECO)
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die)
