@@ -5,25 +5,33 @@ Release 1.1
 -----------
 
 Release 1.1 lowers power at 1.0 GHz with the same function, outlines and limits. It is
-not cut: its release run (``runs/release-1.1.rst``) took the tile to SIGNOFF PASS and
-was stopped after the top's global route, before detailed route. Release 1.0 stays the
-signed-off release and builds from ``b1781aa``.
+not cut: its release run ``release-1.1f`` (``runs/release-1.1f.rst``, commit ``9f3baff``)
+went through the whole flow, and stopped in the top's own checks before the top's
+sign-off. Release 1.0 stays the signed-off release and builds from ``b1781aa``.
 
-What 1.1 changes, on main from commit ``646c919``:
+What 1.1 changes, on main:
 
 - **Tile power recovery.** BUFx6f clock leaves, no dummy loads, logic with over 150 ps
   of setup slack moved to RVT and to x1 AO21/AO22, and a 12 ps hold margin in place of
   20. The tile measures 10.34 mW against 10.94 mW, with setup +49.3 ps at SS and hold
-  +9.8 ps at FF (``ffe_tile-power-1``, equal in ``release-1.1``).
+  +9.8 ps at FF (``ffe_tile-power-1``, equal in ``release-1.1`` and ``release-1.1f``).
 - **Top clock tree.** Each gate copy drives its flops through BUFx4 leaves, one for up
   to 16 flops, in place of the builder's gated trees of BUFx24. The balance uses BUFx2
   delay buffers, a target of 490 ps, moves a late group to an earlier net of the tree,
   and balances the sample port groups 20 ps early. At global route the groups are
   balanced to their median arrival. In a placement estimate at TT the tree's cells fall
-  from 9.37 to 4.40 mW (``moldavite_ffe-power-1``).
+  from 9.37 to 4.40 mW (``moldavite_ffe-power-1``). Routed, the flat clock reads 537.6 ps
+  latest and 76.2 ps of skew (``release-1.1f``).
 - **Scan order.** The top's eight chains are stitched again after the tree, one clock
   leaf and branch at a time: 4,617 of 5,108 hops stay on one leaf, and the tree stage
-  inserts 2,415 hold buffers against 3,930 in 1.0.
+  inserts 2,414 hold buffers against 3,930 in 1.0.
+- **Hold repair at the ports.** Every hold repair of the top holds the input port nets,
+  so that its buffers go behind each port's input buffer, beside its flop. Buffered at
+  the port, each one had legalized the whole placement at global route (70 minutes in
+  ``release-1.1``, 1 minute since) and driven the long wire to the input buffer (slew
+  misses after the ECO in ``release-1.1b``). The ECO's FF round gives the sample ports'
+  467 flops 30 ps of hold uncertainty, as the SRAMs get (``moldavite_ffe-hold-1``,
+  ``release-1.1-starts``).
 - **Views.** ``make views`` reads the final files and no longer runs the flow's finish.
 - **Power account.** ``make power-breakdown-tile`` and ``power-breakdown-top`` split
   sign-off's power by unit and class, and ``make shift-power-tile`` and
@@ -31,12 +39,16 @@ What 1.1 changes, on main from commit ``646c919``:
 
 Open in 1.1:
 
-- The top has no routed database with the 1.1 flow, so its power, clock power, own-cell
-  power and final hold buffer count have no sign-off figure.
-- The hold buffers exceed the 2,500 target before routing (2,711). Most serve the
-  sample ports, which have no minimum input delay, and the SRAM inputs.
-- The flow's hold repair after global route legalizes the whole top every ten moves,
-  and took 70 minutes where 1.0's took 3. The cause was not found.
+- ``release-1.1f`` stopped on the top's flat hold at FF (-4.6 ps, ``scan_in[1]`` into
+  tile 0, a shift path) and on the scan flush of chain 21 (one shift early; cause not
+  found). The top's sign-off did not run in the release run, so its 1.1 power, clock
+  power and own-cell power have no figure from a passing run.
+- Hold cells: 8,595 at the top after the ECO in ``release-1.1f`` against the 2,500 of the
+  target; 4,625 with the delay cells HB1xp67 to HB4xp67 in ``release-1.1d``, which
+  stopped on two slew misses after the ECO's reroute. Most come from the ECO's FF round.
+- The RTL changes that the plan allowed (a narrower T1 cut, slicers that select the
+  level before one error compare) were not made, and the tile's flops upsized by its
+  setup repair (0.26 mW) were not shielded.
 
 Release 1.0
 -----------

@@ -340,3 +340,13 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - tile sign-off DRC pass
      - 81,401 (die)
+   * - ``release-1.1f``
+     - both
+     - ``make -j 3 signoff`` of ``9f3baff``: tile SIGNOFF PASS; top to GDS and its
+       checks; stopped on flat hold at FF (-4.6 ps) and the scan flush of chain 21
+     - +5.6 (top, after the swap stage); +5.0 (flat, SS)
+     - 0
+     - -4.6 (flat, FF)
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die), 8,595 hold cells

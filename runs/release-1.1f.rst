@@ -1,0 +1,58 @@
+release-1.1f: release run of 1.1, through the whole flow, stopped by the top's checks
+====================================================================================
+
+What was run
+------------
+
+``make -j 3 signoff`` of commit ``9f3baff`` in a fresh clone with an empty ``build/``
+link, started at 05:29 UTC on 2026-12-23, alone on 15 cores. It ended at 07:02 with
+make's error, before the top's sign-off, which the target runs last. The top's
+sign-off was then started by hand on the same build (``signoff run
+signoff/moldavite_ffe.toml -j 8 --out build/signoff-top-full``, without ``--record``),
+to read its figures; see the last section.
+
+What it reached
+---------------
+
+Tile: ``SIGNOFF PASS ffe_tile: 27 passed`` at 05:58, with the figures of
+``release-1.1`` (``power_mw`` 10.343).
+
+Top, in order::
+
+   06:06:19 Clock clk: insertion 513.8 ps, skew 52.9 ps over top flops, SRAMs and tile flops
+   06:16:56 Clock clk: insertion 537.6 ps, skew 54.1 ps over top flops, SRAMs and tile flops
+   06:33:26 ECO at slow: setup WNS -24.8 ps, hold WNS 4.5 ps, 12 slew and 0 capacitance violations, 0 tile trim buffers
+   06:34:21 ECO at fast: setup WNS 213.9 ps, hold WNS -10.8 ps, 0 slew and 0 capacitance violations, 0 tile trim buffers
+   06:34:33 Hold uncertainty 30 ps at 467 flops on the sample ports, worst hold there -30.8 ps, was -10.8 ps
+   06:50:14 ECO swap: 0 cells swapped, hold WNS 2.8 ps at fast after
+   06:51:06 ECO swap: 0 cells swapped, setup WNS 5.6 ps at slow, 0 slew and 0 capacitance violations
+   06:57:40 Flat timing at slow: setup WNS 5.0 ps, TNS 0.0 ps, hold WNS 26.9 ps, TNS 0.0 ps
+   06:59:42 Flat timing at fast: setup WNS 195.5 ps, TNS 0.0 ps, hold WNS -4.6 ps, TNS -4.6 ps
+   07:01:30 Flat clock PASS: latest 537.6 ps (limit 595 ps), skew 76.2 ps (limit 100 ps)
+   07:01:59 Feeder fanout PASS: at most 2 loads (limit 24)
+   07:02:08 VT share PASS: SLVT 0.0% of 41450 cells, limit 25%
+   07:02:16 Channels PASS: widest 9.870 um (limit 10 um)
+   07:02:35 chain 21: scan_in[21] to scan_out[21]: 685 flops, inverted; pattern out after 684 cycles, inverted: FAIL
+   07:02:35 SCAN FLUSH FAIL
+   07:02:58 Top checks FAIL: flat_timing_fast
+
+The other 23 top chains passed the flush. The routed top holds 8,595 hold cells
+(instances named ``hold`` and a number in ``6_final.odb``; release 1.0: 9,156).
+
+What failed, and what is known of it
+------------------------------------
+
+- **Flat hold at FF, -4.6 ps**, from ``scan_in[1]`` (a shift path) to
+  ``u_tile_0/g_output[4].u_tree/g_level[4].g_compressor[0].in_c[7]`` inside a tile.
+  The top's own hold repairs see the tile through its timing view; flat timing reads
+  the tile's netlist and parasitics, where hold inside a block is a few ps worse. With
+  the input port nets held, the repair now buffers these paths behind the port's input
+  buffer; whether that moved this path was not examined.
+- **Scan flush, chain 21**: the pattern came out after 684 shifts for 685 traced flops,
+  so one hop passed its bit in the same shift. The cause was not found in the time:
+  a real hold miss in shift mode would show in sign-off's shift-mode timing, which this
+  run did not reach, and the flush simulates cells without delays, where a hop whose
+  capturing flop sits deeper in the clock tree than its launching flop can race. Not
+  examined.
+
+Release 1.1 is therefore not cut; release 1.0 stays the signed-off release.

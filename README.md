@@ -20,13 +20,14 @@ machine (`release-1-rebuild`) gave the same figures. The RTL is frozen at commit
 cut.** Its flow changes are on main: the tile's power recovery (10.94 to 10.34 mW,
 SIGNOFF PASS, `ffe_tile-power-1`), the top's gate leaves in place of the builder's
 gated trees with BUFx2 balance delay, the scan chains stitched again by clock leaf
-after the tree, the corrected power account with a breakdown by unit and class, and
-shift power. Its release run (`release-1.1`) took the tile to SIGNOFF PASS at
-10.34 mW and the top through its clock tree and global route, and was stopped in the
-top's corner hold session after global route, before detailed route. The flow's hold
-repair at global route had legalized the whole placement every ten moves and taken 70
-minutes, which left no time to finish. The top has therefore no routed database and no sign-off
-figure with the 1.1 flow; `signoff/pending` lists what is open.
+after the tree, the input port nets held during every hold repair at the top, 30 ps of
+hold uncertainty at the sample ports' flops in the ECO, the corrected power account
+with a breakdown by unit and class, and shift power. Its release run (`release-1.1f`)
+went through the whole flow: the tile to SIGNOFF PASS at 10.34 mW, the top to GDS with
+setup +5.6 ps at SS after the ECO, flat clock, feeder fanout, SLVT share and channels
+passing. It stopped in the top's own checks: flat hold at FF missed by 4.6 ps on a
+shift path from `scan_in[1]` into tile 0, and the scan flush of chain 21 came out one
+shift early. `signoff/pending` lists what is open.
 
 ## Targets and results
 
@@ -81,11 +82,11 @@ and a tile counts the same at both levels.
 
 | Figure | 1.0 (`release-1`) | 1.1 target | 1.1 result | Run |
 |---|---|---|---|---|
-| Top `power_mw`, same workload, same SRAM account | 149.19 mW | at most 141 mW | not measured (top not routed) | `release-1.1` |
-| Top's own cells (`power_mw` less `macro_power_mw`) | 22.59 mW | at most 17.0 mW | not measured | `release-1.1` |
-| Top `clock_power_mw` | 8.46 mW | at most 5.5 mW | not measured; the tree's cells 9.37 to 4.40 mW in a placement estimate at TT | `moldavite_ffe-power-1` |
-| Hold buffers at the top (cells named `hold*`) | 9,156 | at most 2,500 | missed: 2,711 before routing (2,415 at the tree stage, 296 at global route) | `release-1.1` |
-| Tile `power_mw` | 10.94 mW | at most 10.4 mW | 10.34 mW, SIGNOFF PASS | `release-1.1`, `ffe_tile-power-1` |
+| Top `power_mw`, same workload, same SRAM account | 149.19 mW | at most 141 mW | no figure from a passing run | `release-1.1f` |
+| Top's own cells (`power_mw` less `macro_power_mw`) | 22.59 mW | at most 17.0 mW | no figure from a passing run | `release-1.1f` |
+| Top `clock_power_mw` | 8.46 mW | at most 5.5 mW | no figure from a passing run; the tree's cells 9.37 to 4.40 mW in a placement estimate at TT | `moldavite_ffe-power-1` |
+| Hold buffers at the top (cells named `hold*`) | 9,156 | at most 2,500 | missed: 8,595 after the ECO; 4,625 with delay cells in a run stopped by two slew misses | `release-1.1f`, `release-1.1d` |
+| Tile `power_mw` | 10.94 mW | at most 10.4 mW | 10.34 mW, SIGNOFF PASS | `release-1.1f`, `ffe_tile-power-1` |
 | Shift power at 100 MHz, whole block | not measured | measured | 19.27 mW (1.0's databases) | `release-1-rebuild` |
 
 The top's power account in 1.0 is 87.51 mW for the eight tiles at their own run's
@@ -111,8 +112,9 @@ sign-off's early checks on both levels (the top on its synthesized netlist). The
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
-beside the flow's runs, and in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
-single-threaded hold repair of `release-1.1`.
+beside the flow's runs, in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
+single-threaded hold repair of `release-1.1`, and in 6.5 minutes at commit `a9183d8`
+beside the release run `release-1.1f`.
 
     make -j 3 signoff
 
@@ -146,9 +148,11 @@ route, so that it can be taken up again at the ECO.
 | `make power-checks-bad`, `make scan-reorder-bad` | The power scripts and the top's scan reorder, each on a bad input, where it must fail |
 | `make views`, `make views-bad` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
 
-With the 1.1 flow, `make -j 3 signoff` has not finished: in `release-1.1` the tile
-took 27 minutes to SIGNOFF PASS, and the top's hold repair after global route took 70
-minutes for 270 endpoints, where 1.0's took 3.
+With the 1.1 flow, `make -j 3 signoff` of `9f3baff` (`release-1.1f`) ran alone on 15
+cores for 93 minutes to the top's checks: the tile to SIGNOFF PASS in 29, and the top's
+hold repair at global route in 1 minute (it took 70 in `release-1.1`, while it still
+buffered the port nets). It then stopped on the top's flat hold at FF and the scan flush
+of one chain, before the top's sign-off.
 
 `build/` holds every result and is never committed.
 
