@@ -4,15 +4,16 @@
 # by global_route.tcl and global_route_post.tcl, but keeps the platform's cells.
 source [file join [file dirname [info script]] port_nets.tcl]
 
-# DELAY CELLS
+# CELLS FOR HOLD REPAIR
 # The platform's list of cells not to use bars every cell of fractional drive (*xp*),
-# the delay cells HB1xp67 to HB4xp67 with them, so the resizer repaired hold with chains
-# of BUFx2. The delay cells named in TOP_HOLD_CELLS are freed for the repair's own
-# length only; the resizer then picks the one with the most delay for its area. On
-# release-1.1's tree-stage database, with the tree stage's own hold buffers taken out
-# and hold repaired again at 5 ps, BUFx2 alone took 2,420 cells and the delay cells
-# 1,083 HB4xp67 at the same worst slack (moldavite_ffe-hold-1). Setup, slew and power
-# repair keep the platform's list.
+# the delay cells HB1xp67 to HB4xp67 with them. The cells named in TOP_HOLD_CELLS are
+# freed for the repair's own length only; the resizer then picks the one with the most
+# delay for its area. With the delay cells named, the tree stage took 1,083 HB4xp67 in
+# place of 2,420 BUFx2 (moldavite_ffe-hold-1) and the routed top held 4,625 hold cells
+# against 7,292 (release-1.1d and release-1.1e); release-1.1d stopped on two slew
+# misses after the ECO's reroute that were not at delay cells. The configuration names
+# BUFx2, which the list allows, so the repairs keep the platform's cells. Setup, slew
+# and power repair keep the platform's list.
 #
 # INPUT PORT NETS
 # Hold repair buffers the first net of a missed path, which on a path from an input
