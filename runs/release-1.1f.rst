@@ -55,4 +55,35 @@ What failed, and what is known of it
   capturing flop sits deeper in the clock tree than its launching flop can race. Not
   examined.
 
-Release 1.1 is therefore not cut; release 1.0 stays the signed-off release.
+The top's sign-off, started by hand
+-----------------------------------
+
+``signoff run signoff/moldavite_ffe.toml -j 8 --out build/signoff-top-full`` on this
+run's build, stopped at 07:14 before its last checks (drc, ir, timing figures, goals),
+when the time for this work ran out. Of the checks it had finished, ``lock``, ``size``,
+``structure``, ``design``, ``crossings``, ``placement``, ``bench``, ``grid``,
+``parasitics``, ``electrical``, ``slack``, ``corners``, ``coverage``, ``power``,
+``clocks``, ``constrained``, ``exceptions``, ``sdc``, ``lvs``, ``macros`` and ``routing``
+passed, and two failed::
+
+   FAIL  equiv        5 of 6 items passed, 249 s
+           fail macros: 1 of 3543 macro inputs differ from the synthesised netlist: u_ram_3.u_sram/wd_in[7]
+   FAIL  gatesim      21 of 24 items passed, 485 s
+           fail final/test=capture: ... SRAM 3 address 1 read 0x65cdbdb7d9e5fdedb31d116e3052b778, expected 0x65cdbdb7d9e5fdedb31d116e3052b7f8 (word 16)
+
+Bit 7 of SRAM 3's write data is wrong in the layout. Traced back through its buffers,
+``u_ram_3/u_sram/wd_in[7]`` reaches ``u_ram_3/write_data_q[27]`` in ``4_cts.odb``,
+``5_1_grt.odb``, ``5_3_fillcell.odb`` and ``6_final.odb`` of this run, and
+``u_ram_3/write_data_q[7]`` in its ``3_place.odb`` and in release 1.0's
+``6_final.odb``. The fault is therefore made in the top's tree stage, where 1.1 added
+the gate leaves, the balance changes and the scan restitch after the tree
+(``flow/moldavite_ffe/scan_reorder.tcl``). The restitch takes every scan-out end off
+its net at the pin through which the chain reaches the port, which can be the input of
+a buffer that also feeds data loads; reconnected to the new tail flop, such a buffer
+would take its data loads with it. That is the likely cause, and would also explain the
+early pattern of chain 21; it was not confirmed. Sign-off's own timing (``slack``,
+every mode and corner) passed.
+
+Release 1.1 is therefore not cut; release 1.0 stays the signed-off release. Every 1.1
+start since ``release-1.1`` carried the restitch; none before this one reached the
+top's sign-off.
