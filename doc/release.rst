@@ -42,10 +42,10 @@ Open in 1.1:
 - ``release-1.1f`` stopped on the top's flat hold at FF (-4.6 ps, ``scan_in[1]`` into
   tile 0, a shift path) and on the scan flush of chain 21 (one shift early). Sign-off,
   run by hand on that build, failed ``equiv`` and ``gatesim``: bit 7 of SRAM 3's write
-  data comes from ``write_data_q[27]`` from the top's tree stage on. The likely cause,
-  not confirmed, is the scan restitch after the tree. The 1.1 top flow therefore does
-  not yet make a correct top, and its power, clock power and own-cell power have no
-  figure from a passing run.
+  data comes from ``write_data_q[27]`` from the top's tree stage on: the scan restitch
+  after the tree moved a scan-out buffer that also fed that bit. The restitch now
+  leaves such buffers in place, checked at the tree stage only. The top's 1.1 power,
+  clock power and own-cell power have no figure from a passing run.
 - Hold cells: 8,595 at the top after the ECO in ``release-1.1f`` against the 2,500 of the
   target; 4,625 with the delay cells HB1xp67 to HB4xp67 in ``release-1.1d``, which
   stopped on two slew misses after the ECO's reroute. Most come from the ECO's FF round.

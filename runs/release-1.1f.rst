@@ -87,3 +87,20 @@ every mode and corner) passed.
 Release 1.1 is therefore not cut; release 1.0 stays the signed-off release. Every 1.1
 start since ``release-1.1`` carried the restitch; none before this one reached the
 top's sign-off.
+
+Cause confirmed, and the fix
+----------------------------
+
+In this run's ``3_place.odb``, ``u_ram_3/write_data_q[7]`` is the tail of chain 16: its
+output drives ``place9199``, which feeds both ``u_ram_3/_262_`` (to ``wd_in[7]``) and
+``output751`` (to ``scan_out[16]``). The restitch took the scan-out end at
+``place9199/A`` and joined it to the new tail, so the SRAM's bit went with it.
+
+``scan_ends`` now takes an end at the input of the outermost buffer that feeds only
+scan (``scan_only``); a buffer that also feeds data loads stays on its net. The
+tree stage was run again (ORFS ``do-4_1_cts``) on this run's ``3_place.odb`` with the
+fix: the same restitch figures (``FLW-9106``, 626 of 684 hops on one leaf for chain 21),
+2,412 hold buffers, and ``wd_in[7]`` traced back to ``u_ram_3/write_data_q[7]``, with
+``output751`` now behind the new tail. ``make scan-reorder-bad`` still stops on both bad
+inputs. Not run with the fix: global route to sign-off, the scan flush and the flat
+hold check; a bad input that would show a moved data load has not been written yet.

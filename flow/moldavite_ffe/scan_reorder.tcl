@@ -14,9 +14,44 @@ proc is_repeater {inst} {
   dict get $::repeater_masters $master
 }
 
+# Whether a net feeds only scan: SI pins, scan-out ports, and buffers that feed only scan.
+proc scan_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || ![scan_only [$output getNet]]} {
+        return 0
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set scan 0
+    foreach pattern $::env(SCAN_OUT_PORTS) {
+      if {[string match $pattern [$bterm getName]]} {
+        set scan 1
+      }
+    }
+    if {!$scan} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Ends of a scan net through buffers, as {kind pin entry}: SI pins (flop) and scan-out
-# ports (port), with the pin on the net itself through which each is reached. A flop
-# that also drives a data output through buffers keeps that port out of its ends.
+# ports (port), with the pin through which each is reached, the one that the restitch
+# takes off its net. That pin is the input of the outermost buffer that feeds only scan.
+# A buffer that also feeds data loads stays on its net with them, and the end is taken
+# at a pin behind it: in release-1.1f the scan-out end of chain 16 was taken at the
+# input of place9199, which also fed SRAM 3's write data bit 7, and the restitch moved
+# that bit to the new tail flop (write_data_q[27]). A flop that also drives a data
+# output through buffers keeps that port out of its ends.
 proc scan_ends {net} {
   set ends {}
   foreach iterm [$net getITerms] {
@@ -27,8 +62,13 @@ proc scan_ends {net} {
     if {[is_repeater $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set whole [scan_only [$output getNet]]
           foreach end [scan_ends [$output getNet]] {
-            lappend ends [lreplace $end 2 2 $iterm]
+            if {$whole} {
+              lappend ends [lreplace $end 2 2 $iterm]
+            } else {
+              lappend ends $end
+            }
           }
         }
       }

@@ -29,8 +29,10 @@ passing. It stopped in the top's own checks: flat hold at FF missed by 4.6 ps on
 shift path from `scan_in[1]` into tile 0, and the scan flush of chain 21 came out one
 shift early. Sign-off, run by hand on that build, then found bit 7 of SRAM 3's write
 data wired to the wrong register (`equiv` and `gatesim` fail) from the top's tree stage
-on, most likely by the scan restitch after the tree (`runs/release-1.1f.rst`): **the
-1.1 top flow on main does not yet make a correct top.** Release 1.0 is unaffected.
+on: the scan restitch after the tree had moved a scan-out buffer that also fed that
+bit (`runs/release-1.1f.rst`). The restitch now leaves such buffers in place; the fix
+was checked at the tree stage only, not yet through routing and sign-off. Release 1.0
+is unaffected.
 `signoff/pending` lists what is open.
 
 ## Targets and results
