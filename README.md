@@ -119,8 +119,8 @@ run side by side with pinned thread counts, each with its log in `build/ci/`, an
 failed step stops only the steps that need its results. A clean clone with an empty
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
 beside the flow's runs, in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
-single-threaded hold repair of `release-1.1`, and in 6.5 minutes at commit `a9183d8`
-beside the release run `release-1.1f`.
+single-threaded hold repair of `release-1.1`, in 6.5 minutes at commit `a9183d8`
+beside the release run `release-1.1f`, and in 6.5 minutes alone at commit `33ed6a9`.
 
     make -j 3 signoff
 
