@@ -206,9 +206,13 @@ export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 15
 export ECO_MACRO_MASTER     = fakeram_256x128
 export ECO_MACRO_HOLD_UNCERTAINTY = 30
-# The flops of the sample ports take ECO_PORT_HOLD_UNCERTAINTY ps of hold uncertainty in
-# the FF round (macro_hold.tcl), 20 ps over the clock's own 10 ps.
-export ECO_PORT_HOLD_PORTS       = adc_data[*] adc_valid
+# The flops of the sample and scan-in ports take ECO_PORT_HOLD_UNCERTAINTY ps of hold
+# uncertainty in the FF round (macro_hold.tcl), 20 ps over the clock's own 10 ps. Every
+# input port is budgeted against the clock arrival of the flop that signoff's
+# at_mean_arrival picks; that flop is another one in flat timing, where the tiles' flops
+# count too (release-1.1f: 7 ps earlier, and scan_in[19] to
+# u_multiples/g_copy[6].neg_q[80] read -4.6 ps flat against +2.4 ps in sign-off).
+export ECO_PORT_HOLD_PORTS       = adc_data[*] adc_valid scan_in[*]
 export ECO_PORT_HOLD_UNCERTAINTY = 30
 # Hold misses left after the reroute are mended by swapping LVT cells on their paths to
 # RVT in place (eco_swap.tcl) until each endpoint has ECO_SWAP_HOLD_MARGIN ps at FF;

@@ -44,7 +44,10 @@ proc macro_hold_uncertainty {block} {
 # and once routed again u_ingress/in_data[322]/D read -8.6 ps (release-1.1e) and
 # u_ingress/in_data[284]/D -5.8 ps (release-1.1b), more than the threshold swap can
 # mend on a path whose only cells are the port's buffer, RVT hold buffers and the
-# capturing flop. Returns nothing; prints the worst hold at those flops before and after.
+# capturing flop. The scan-in ports are listed too: their reference flop, chosen by mean
+# clock arrival, is another one in flat timing, where the tiles' flops count
+# (release-1.1f: 7 ps earlier). Returns nothing; prints the worst hold at those flops
+# before and after.
 proc port_hold_uncertainty {ports} {
   set block [ord::get_db_block]
   # From each port through buffers and inverters to the flops that capture it
@@ -97,7 +100,7 @@ proc port_hold_uncertainty {ports} {
   }
   set before [port_hold $data_pins]
   set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) $clock_pins
-  puts [format "Hold uncertainty %s ps at %d flops on the sample ports, worst hold there %.1f ps, was %.1f ps" \
+  puts [format "Hold uncertainty %s ps at %d flops on the listed ports, worst hold there %.1f ps, was %.1f ps" \
     $::env(ECO_PORT_HOLD_UNCERTAINTY) [llength $clock_pins] [port_hold $data_pins] $before]
 }
 
