@@ -284,8 +284,9 @@ top-checks-bad:
 	@echo "Top checks on bad inputs: every one failed"
 
 # SCAN REORDER ON BAD CHAINS
-# The reorder after the tree (flow/moldavite_ffe/scan_reorder.tcl) must stop, with its
-# own message, on a chain that forks and on chains that mix clocks
+# The reorder after the tree (flow/moldavite_ffe/scan_reorder.tcl) must pass on the
+# clock tree database as it is, and stop, with its own message, on a chain that forks,
+# on chains that mix clocks and on a data load moved inside the restitch
 # (tests/cases/scan_reorder_bad.tcl), each made from the clock tree database.
 SCAN_REORDER_ODB ?= $(TOP_RESULTS)/4_cts.odb
 SCAN_REORDER_BAD := $(TOP_WORK)/bad_scan_reorder
@@ -294,14 +295,18 @@ SCAN_REORDER_BAD := $(TOP_WORK)/bad_scan_reorder
 scan-reorder-bad:
 	rm -rf $(SCAN_REORDER_BAD)
 	mkdir -p $(SCAN_REORDER_BAD)
-	for kind in fork clock; do \
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/scan_reorder_bad.tcl RUN_LOG_NAME_STEM=scan_reorder_bad_none \
+	  BAD_ODB=$(SCAN_REORDER_ODB) BAD_KIND=none > $(SCAN_REORDER_BAD)/none.log 2>&1 || \
+	  { tail -n 5 $(SCAN_REORDER_BAD)/none.log; echo "scan reorder failed on the unchanged database"; exit 1; }
+	grep -h "FLW-9108" $(SCAN_REORDER_BAD)/none.log
+	for kind in fork clock data; do \
 	  if $(TOP_RUN) RUN_SCRIPT=$(CURDIR)/tests/cases/scan_reorder_bad.tcl RUN_LOG_NAME_STEM=scan_reorder_bad_$$kind \
 	    BAD_ODB=$(SCAN_REORDER_ODB) BAD_KIND=$$kind > $(SCAN_REORDER_BAD)/$$kind.log 2>&1; then \
 	    echo "scan reorder passed the $$kind case"; exit 1; \
 	  fi; \
 	  grep -h "Error: .*SCAN:" $(SCAN_REORDER_BAD)/$$kind.log || { echo "scan reorder failed the $$kind case without its message"; exit 1; }; \
 	done
-	@echo "Scan reorder on bad chains: both stopped"
+	@echo "Scan reorder on bad chains: every one stopped"
 
 # BUMP FEED POINTS
 # The [power] sources of signoff/moldavite_ffe.toml, written from the top's grid.

@@ -262,6 +262,87 @@ proc short_walk {points from to} {
   shorten $walk $from $to
 }
 
+# DATA LOADS
+# Loads other than SI pins and scan-out ports that a chain's flops drive through
+# buffers, as a dict from load (instance/pin or port) to the flop that drives it. The
+# restitch must leave every one of them on its flop.
+proc is_scan_out {bterm} {
+  foreach pattern $::env(SCAN_OUT_PORTS) {
+    if {[string match $pattern [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc data_loads {net flop {loads {}}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set loads [data_loads [$output getNet] $flop $loads]
+      }
+    } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+      dict set loads [$iterm getName] $flop
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {![is_scan_out $bterm]} {
+      dict set loads [$bterm getName] $flop
+    }
+  }
+  return $loads
+}
+
+# Instance that drives a load through buffers, or an empty name
+proc load_source {load} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $load]
+  if {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+  } else {
+    set bterm [$block findBTerm $load]
+    if {$bterm eq "NULL"} {
+      return ""
+    }
+    set net [$bterm getNet]
+  }
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Stops on any load of loads that another instance drives now
+proc check_data_loads {loads} {
+  set moved 0
+  dict for {load flop} $loads {
+    set source [load_source $load]
+    if {$source ne $flop} {
+      if {$moved < 10} {
+        puts "SCAN: data load $load driven from [expr {$source eq {} ? {nothing} : $source}], was $flop"
+      }
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "SCAN: $moved data loads of the scan flops moved by the restitch"
+  }
+  return [dict size $loads]
+}
+
 # CHAINS AS STITCHED
 set scan_in [scan_ports $::env(SCAN_IN_PORTS)]
 set scan_out [scan_ports $::env(SCAN_OUT_PORTS)]
@@ -417,6 +498,22 @@ foreach clock [lsort -unique $chain_clocks] {
 }
 
 # RESTITCH
+# The data loads of every chain flop are taken down first and checked after.
+set ::scan_data_loads {}
+dict for {in_port chain} $chains {
+  foreach inst [dict get $chain flops] {
+    set output [$inst findITerm QN]
+    if {[$output getNet] ne "NULL"} {
+      set ::scan_data_loads [data_loads [$output getNet] [$inst getName] $::scan_data_loads]
+    }
+  }
+}
+if {[llength [info procs ::scan_reorder_spoil]]} {
+  # Defined only by the bad-input test (tests/cases/scan_reorder_bad.tcl), which spoils
+  # the restitch here.
+  ::scan_reorder_spoil
+}
+
 # Every SI pin and every pin that leads to a scan-out port is taken off its net first,
 # since flops move between the chains of one clock. The scan-in side keeps its net,
 # with any buffers on it, and the hops are joined QN to SI without buffers.
@@ -473,6 +570,8 @@ while {[llength $old_nets]} {
 }
 
 # CHECK AND REPORT
+set data_count [check_data_loads $::scan_data_loads]
+utl::info FLW 9108 "Scan reorder: $data_count data loads of the scan flops on their flops as before."
 set lengths {}
 dict for {in_port chain} $chains {
   set out_port [dict get $chain out_port]

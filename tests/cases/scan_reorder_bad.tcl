@@ -32,4 +32,33 @@ if {$::env(BAD_KIND) eq "clock"} {
   puts "SI of [$first getName] and [$other getName] swapped"
 }
 
+if {$::env(BAD_KIND) eq "data"} {
+  # MOVED DATA LOAD
+  # Inside the restitch, the first data load of a chain flop moves onto the output of
+  # another chain flop, as a buffer that fed both scan and data moved in release-1.1f
+  proc ::scan_reorder_spoil {} {
+    set block [ord::get_db_block]
+    set load [lindex [dict keys $::scan_data_loads] 0]
+    set flop [dict get $::scan_data_loads $load]
+    set other {}
+    dict for {name source} $::scan_data_loads {
+      if {$source ne $flop} {
+        set other $source
+        break
+      }
+    }
+    set iterm [$block findITerm $load]
+    if {$iterm eq "NULL" || $other eq ""} {
+      error "bad case: no data load to move"
+    }
+    $iterm disconnect
+    $iterm connect [[[$block findInst $other] findITerm QN] getNet]
+    puts "$load moved from $flop to $other"
+  }
+}
+
+if {$::env(BAD_KIND) eq "none"} {
+  puts "Unchanged database: the restitch must pass"
+}
+
 source [file join [file dirname [info script]] .. .. flow moldavite_ffe scan_reorder.tcl]
