@@ -81,6 +81,7 @@ mutants-check:
 .PHONY: scan-flush-ci
 scan-flush-ci:
 	$(MAKE) --no-print-directory scan-flush-tile SCAN_TILE_ODB=$(TILE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory scan-flush-bad
 
 # The top is not placed in CI, so its early checks run on the synthesized netlist, with
 # tile views written from the tile's global placement.

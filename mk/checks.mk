@@ -2,7 +2,7 @@
 CHECKS_DIR   ?= build/checks
 ASAP7_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: scan-flush-tile scan-flush-top four-state
+.PHONY: scan-flush-tile scan-flush-top scan-flush-bad four-state
 
 # SCAN FLUSH OF THE PLACED TILE
 # The netlist is written from the placed database, where the chains are already
@@ -12,6 +12,21 @@ SCAN_TILE_ODB ?= $(TILE_RESULTS)/3_place.odb
 scan-flush-tile:
 	python3 scripts/scan_flush.py --odb $(SCAN_TILE_ODB) --top ffe_tile --clock clk \
 	  --hold rst_n=1 --period-ns 10 --work $(CHECKS_DIR)/scan_flush_tile
+
+# SCAN FLUSH ON A BAD NETLIST
+# The tile's netlist as the flush above wrote it, with one scan flop's SE tied low
+# (tests/cases/scan_flush_bad.py): the chain traces as before, and the flush must fail.
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_flush_bad
+
+scan-flush-bad:
+	rm -rf $(SCAN_BAD_DIR)
+	mkdir -p $(SCAN_BAD_DIR)
+	python3 tests/cases/scan_flush_bad.py $(CHECKS_DIR)/scan_flush_tile/ffe_tile.v $(SCAN_BAD_DIR)/ffe_tile_bad.v
+	if python3 scripts/scan_flush.py --netlist $(SCAN_BAD_DIR)/ffe_tile_bad.v --top ffe_tile --clock clk \
+	  --hold rst_n=1 --period-ns 10 --work $(SCAN_BAD_DIR)/run > $(SCAN_BAD_DIR)/flush.log 2>&1; then \
+	  echo "scan flush passed a flop with its scan enable tied low"; exit 1; fi
+	grep "FAIL" $(SCAN_BAD_DIR)/flush.log
+	@echo "Scan flush on a bad netlist: failed as it must"
 
 # SCAN FLUSH OF THE TOP
 # The tiles are simulated from their own netlist, so the 16 chains that run through them

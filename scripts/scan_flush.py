@@ -350,6 +350,42 @@ class Graph:
 
 
 # SIMULATION
+# FLOP OUTPUT DELAY
+# The kit's models have no delay, and their flops are primitives whose output changes in
+# the same step as the clock edge. A flop whose clock passes more zero-delay gates than
+# the flop before it on the chain then sees the new bit in the same shift, a race that a
+# real clock-to-output delay rules out. Every flop and latch (a cell with a CLK input
+# that is not a clock gate) is therefore simulated through a wrapper that gives its
+# outputs FLOP_OUTPUT_DELAY_NS; clock buffers and gates keep no delay.
+FLOP_OUTPUT_DELAY_NS = 0.02
+
+
+def delay_flop_outputs(text, cells):
+    wrappers = ["", "`timescale 1ns/1ps"]
+    for kind, (outputs, inputs) in sorted(cells.items()):
+        if "CLK" not in inputs or kind.startswith("ICG") or not outputs:
+            continue
+        model = f"{kind}_ASAP7_75t_R"
+        pattern = re.compile(rf"\b{model}(?=\s+[\\A-Za-z_])")
+        if not pattern.search(text):
+            continue
+        wrapper = f"{kind}_flush_delay"
+        text = pattern.sub(wrapper, text)
+        ports = sorted(outputs) + sorted(inputs)
+        wrappers.append(f"module {wrapper} ({', '.join(ports)});")
+        wrappers += [f"  output {name};" for name in sorted(outputs)]
+        wrappers += [f"  input {name};" for name in sorted(inputs)]
+        wrappers += [f"  wire {name}_cell;" for name in sorted(outputs)]
+        connections = [f".{name}({name}_cell)" for name in sorted(outputs)]
+        connections += [f".{name}({name})" for name in sorted(inputs)]
+        wrappers.append(f"  {model} flop ({', '.join(connections)});")
+        wrappers += [f"  assign #{FLOP_OUTPUT_DELAY_NS} {name} = {name}_cell;" for name in sorted(outputs)]
+        wrappers.append("endmodule")
+    if len(wrappers) == 2:
+        raise FlushError("no flop model found in the netlist")
+    return text, "\n".join(wrappers) + "\n"
+
+
 def write_bench(path, module, clocks, scan_enable, scan_in, scan_out, holds, pattern_file, cycles, period_ns):
     lines = ["`timescale 1ns/1ps", "module scan_flush_bench;"]
     connections = []
@@ -499,7 +535,9 @@ def main():
 
         simulated = work / "netlist_models.v"
         text = "\n".join(path.read_text() for path in netlists)
-        simulated.write_text(re.sub(r"(\w+)_ASAP7_75t_(L|SL)\b", r"\1_ASAP7_75t_R", text))
+        text = re.sub(r"(\w+)_ASAP7_75t_(L|SL)\b", r"\1_ASAP7_75t_R", text)
+        text, wrappers = delay_flop_outputs(text, cells)
+        simulated.write_text(text + wrappers)
         bench = work / "scan_flush_bench.v"
         write_bench(bench, top, clocks, arguments.scan_enable, arguments.scan_in, arguments.scan_out,
                     holds, pattern_file, cycles, arguments.period_ns)
