@@ -7,8 +7,10 @@
 #   the eight tiles, fed through the trunk of their tree, with the tiles' own clock path
 # Delay buffers ahead of a group, and buffers that feed it alone, belong to the group.
 
+# Buffers and the delay cells (HB) of the balance
 proc is_buffer {inst} {
-  string match BUF* [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match HB* $master]}
 }
 
 proc is_gate {inst} {
@@ -217,10 +219,13 @@ proc group_arrival {group} {
 
 # BALANCE
 # Brings every group to TOP_CLOCK_TARGET ps, within TOP_CLOCK_TOLERANCE, in rounds. In
-# each round a late group drops as many delay buffers of its own as its lead holds steps
-# of TOP_CLOCK_DELAY_STEP ps, where it has them, and an early group gets as many as
-# its lag holds steps, at least one. The script refresh then updates the parasitics.
-# New buffers are named after prefix, in the scope of the pins that they feed.
+# each round a late group drops as many delay cells of its own as its lead holds steps,
+# where it has them, and an early group gets as many TOP_CLOCK_DELAY_CELL of
+# TOP_CLOCK_DELAY_CELL_STEP ps as its lag holds, then as many TOP_CLOCK_DELAY_BUFFER
+# of TOP_CLOCK_DELAY_STEP ps as the rest holds, at least one cell. The buffers go ahead
+# of the delay cells, so that a late group drops the small steps first. The script
+# refresh then updates the parasitics. New cells are named after prefix, in the scope
+# of the pins that they feed.
 proc balance_clock {prefix rounds refresh {target {}} {hoist 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -230,6 +235,11 @@ proc balance_clock {prefix rounds refresh {target {}} {hoist 1}} {
   set tolerance $::env(TOP_CLOCK_TOLERANCE)
   set step $::env(TOP_CLOCK_DELAY_STEP)
   set delay_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_BUFFER)] 0]
+  set coarse_step $::env(TOP_CLOCK_DELAY_CELL_STEP)
+  set coarse_cell [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_CELL)] 0]
+  if {$delay_cell eq "" || $coarse_cell eq ""} {
+    error "balance_clock: no cell $::env(TOP_CLOCK_DELAY_BUFFER) or $::env(TOP_CLOCK_DELAY_CELL)"
+  }
   set drive_cell [lindex [get_lib_cells */$::env(TOP_TILE_CLOCK_BUFFER)] 0]
   set dropped 0
   set added 0
@@ -250,9 +260,10 @@ proc balance_clock {prefix rounds refresh {target {}} {hoist 1}} {
             break
           }
           set next [input_loads [[$first findITerm Y] getNet]]
+          set first_step [expr {[[$first getMaster] getName] eq $::env(TOP_CLOCK_DELAY_CELL) ? $coarse_step : $step}]
           remove_buffers [sta::find_instance [$first getName]]
           set pins [expr {[llength $next] == 1 ? $next : {}}]
-          set excess [expr {$excess - $step}]
+          set excess [expr {$excess - $first_step}]
           incr dropped
           incr changed
         }
@@ -289,7 +300,12 @@ proc balance_clock {prefix rounds refresh {target {}} {hoist 1}} {
         }
       } elseif {$arrival < $target - $tolerance} {
         set net [sta::find_net [[[lindex $pins 0] getNet] getName]]
-        set count [expr {max(1, int(($target - $arrival) / $step))}]
+        set lag [expr {$target - $arrival}]
+        set coarse [expr {int($lag / $coarse_step)}]
+        set count [expr {int(($lag - $coarse * $coarse_step) / $step)}]
+        if {$coarse + $count == 0} {
+          set count 1
+        }
         # Sinks fed straight from a net that also feeds others get a clock buffer of the
         # tree's size at their centre first, and the delay buffers go ahead of it. A delay
         # buffer in its place, at one sink, drove the core reset synchronizer 80 um away
@@ -309,15 +325,19 @@ proc balance_clock {prefix rounds refresh {target {}} {hoist 1}} {
             -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name $prefix]
           set pins [list [[sta::sta_to_db_inst $drive] findITerm A]]
           incr added
-          incr count -1
+          if {$count > 0} {
+            incr count -1
+          }
         }
         lassign [[lindex $pins 0] getAvgXY] found x y
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        for {set index 0} {$index < $count} {incr index} {
-          set delay [insert_buffer -buffer_cell $delay_cell -net $net \
-            -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] -location $location -buffer_name $prefix]
-          set pins [list [[sta::sta_to_db_inst $delay] findITerm A]]
-          incr added
+        foreach {cell cells} [list $coarse_cell $coarse $delay_cell $count] {
+          for {set index 0} {$index < $cells} {incr index} {
+            set delay [insert_buffer -buffer_cell $cell -net $net \
+              -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] -location $location -buffer_name $prefix]
+            set pins [list [[sta::sta_to_db_inst $delay] findITerm A]]
+            incr added
+          }
         }
         incr changed
       }

@@ -133,8 +133,7 @@ export TOP_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # M5 (wire_rc.tcl). TOP_CLOCK_NET_REACH (um) bounds the distance from a clock driver to
 # its loads (clock_balance.tcl): the crossing from the spine to an edge strip past a
 # tile is about 80 um, with no rows in between.
-# The balance delay is made of BUFx2, which gives about 30 ps at SS for 1.7 uW at TT,
-# against 25 ps for 2.7 uW from BUFx4. TOP_CLOCK_TARGET lies 30 ps above the tiles'
+# TOP_CLOCK_TARGET lies 30 ps above the tiles'
 # own arrival (459 ps on the first trial of 1.1), the latest that the top's groups
 # reach without delay once late gate copies are moved to an earlier net.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
@@ -151,8 +150,17 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_TILE_CLOCK_BUFFER  = BUFx16f_ASAP7_75t_L
 export TOP_TILE_TRUNK_STEP    = 120
 export TOP_CLOCK_NET_REACH    = 80
-export TOP_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export TOP_CLOCK_DELAY_STEP   = 30
+# The bulk of each balance delay is made of the kit's delay cell HB4xp67, about 72 ps at
+# SS for 0.91 uW at TT against 22 ps for 1.33 uW from BUFx2 (each driving a BUFx2, from
+# the kit's Liberty), and BUFx2 trims the rest. In release-1.1f the balance held 855
+# BUFx2 for 1.35 mW of the top's 18.1 mW; on that run's placement the tree stage now
+# puts 112 HB4xp67 and 437 BUFx2 (moldavite_ffe-power-2). HB1xp67 as the trim cell left
+# the balance swinging between 460 and 516 ps after its 12 rounds. The steps count the
+# wire as well.
+export TOP_CLOCK_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_DELAY_STEP      = 30
+export TOP_CLOCK_DELAY_CELL      = HB4xp67_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELL_STEP = 75
 export TOP_CLOCK_TARGET       = 490
 export TOP_CLOCK_TOLERANCE    = 10
 # Groups that hold the sample port flops are balanced TOP_PORT_CLOCK_ADVANCE ps early.
@@ -204,6 +212,15 @@ export ECO_SLEW_MARGIN  = 30
 export ECO_WEAK_REPEATERS = */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 15
+# Each round repairs hold only at endpoints under ECO_HOLD_SELECT ps, and those up to
+# ECO_HOLD_MARGIN ps (macro_hold.tcl, select_hold_endpoints): since only changed nets
+# are routed again, an endpoint that the ECO leaves alone keeps its wires and its slack.
+# In release-1.1f the FF round took every endpoint under 15 ps and added 5,866 cells,
+# most of them on shift hops within one clock leaf, whose slack without a buffer is
+# about 14.5 ps at FF. ECO_CLOCK_HOLD_UNCERTAINTY is the SDC's own hold uncertainty,
+# which the selection checks at one pin.
+export ECO_HOLD_SELECT  = 5
+export ECO_CLOCK_HOLD_UNCERTAINTY = 10
 export ECO_MACRO_MASTER     = fakeram_256x128
 export ECO_MACRO_HOLD_UNCERTAINTY = 30
 # The flops of the sample and scan-in ports take ECO_PORT_HOLD_UNCERTAINTY ps of hold

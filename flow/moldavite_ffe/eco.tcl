@@ -186,7 +186,8 @@ if {$misses} {
     macro_hold_uncertainty $block
     port_hold_uncertainty $::env(ECO_PORT_HOLD_PORTS)
   }
-  with_hold_repair {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose}
+  set hold_margin [select_hold_endpoints $::env(ECO_HOLD_SELECT) $::env(ECO_HOLD_MARGIN)]
+  with_hold_repair {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose}
 
   # Cells that the repair left alone keep their place
   set locked {}
