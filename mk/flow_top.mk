@@ -35,7 +35,7 @@ TOP_CTS_SETTINGS = PRE_CTS_TCL TOP_GATE_REGION TOP_GATE_CELL TOP_GATE_LEAF_BUFFE
 TOP_ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL TOP_HOLD_TCL TOP_HOLD_CELLS TOP_PORT_CLOCK_ADVANCE TOP_GRT_HOLD_MARGIN TOP_GRT_SLEW_MARGIN TOP_LEGALIZE_ARGS TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TOP_CLOCK_DELAY_CELL TOP_CLOCK_DELAY_CELL_STEP TOP_CLOCK_TARGET \
   TOP_CLOCK_TOLERANCE POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT \
   GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
-TOP_ECO_SETTINGS = TOP_ECO_TCL TOP_HOLD_CELLS TOP_LEGALIZE_ARGS ECO_SLEW_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SELECT ECO_CLOCK_HOLD_UNCERTAINTY ECO_MACRO_MASTER \
+TOP_ECO_SETTINGS = TOP_ECO_TCL TOP_HOLD_CELLS ECO_SLEW_MEND_MARGIN TOP_LEGALIZE_ARGS ECO_SLEW_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SELECT ECO_CLOCK_HOLD_UNCERTAINTY ECO_MACRO_MASTER \
   ECO_MACRO_HOLD_UNCERTAINTY ECO_PORT_HOLD_PORTS ECO_PORT_HOLD_UNCERTAINTY TOP_CLOCK_TOLERANCE \
   TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_DELAY_STEP TILE_SLOW_LIB
 TOP_FINISH_SETTINGS = ECO_SWAP_TCL ECO_SWAP_HOLD_MARGIN FILL_CONFIG PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
@@ -112,7 +112,9 @@ $(TOP_HOLD_STAMP): $(TOP_RESULTS)/5_1_grt.odb
 # The ECO (flow/moldavite_ffe/eco.tcl) repairs the routed database at SS and then at
 # FF, from the router's own result in 5_3_fillcell.odb, with extracted parasitics. The
 # block is then routed again in full (flow/moldavite_ffe/eco_route.tcl) and written as
-# 5_route.odb, which finish fills and streams. A round that finds nothing missed at its
+# 5_route.odb, which finish fills and streams. A slew or capacitance limit that the
+# reroute breaks at SS is mended there, up to twice, each time with a new route
+# (flow/moldavite_ffe/eco_slew.tcl). A round that finds nothing missed at its
 # corner changes nothing, and with no changed net the router's result is kept. The stamp lies among the route stage's
 # results. Detailed routing runs on TOP_ROUTE_CORES threads. The KLayout technology
 # file names the LEFs by paths relative to the work folder, so it is written afresh
@@ -138,6 +140,10 @@ $(TOP_ECO_STAMP): $(TOP_RESULTS)/5_3_fillcell.odb
 	done
 	$(TOP_RUN) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=eco_route
+	for round in 1 2; do \
+	  $(TOP_RUN) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/moldavite_ffe/eco_slew.tcl \
+	    RUN_LOG_NAME_STEM=eco_slew_$$round || exit 1; \
+	done
 	touch $@
 
 # The last hold misses of the rerouted top are mended by threshold swaps in place

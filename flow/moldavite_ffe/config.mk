@@ -172,9 +172,12 @@ export TOP_CLOCK_TOLERANCE    = 10
 # route).
 export TOP_PORT_CLOCK_ADVANCE = 20
 export HOLD_SLACK_MARGIN      = 5
-# Cells that hold repair may use besides the platform's list (hold_repair.tcl): BUFx2,
-# which the list already allows, so the repair keeps the platform's cells.
-export TOP_HOLD_CELLS         = */BUFx2_ASAP7_75t_R
+# Cells that hold repair may use besides the platform's list (hold_repair.tcl): the
+# delay cells HB1xp67 to HB4xp67, which give a hold repair its delay in fewer cells
+# than BUFx2. With the ECO's hold selection, the FF round on release-1.1f's routed top
+# added 1,267 cells with them and 3,056 with BUFx2 (moldavite_ffe-power-2).
+export TOP_HOLD_CELLS         = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
+  */HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 20
 
 # ROUTING
@@ -207,18 +210,25 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # A round whose database misses nothing at its corner (setup, hold, slew, capacitance,
 # tile clock group) repairs nothing, and when neither round changed a net the router's
 # own result is kept without the reroute.
-export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl
+export TOP_ECO_TCL      = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/eco_slew.tcl
 export ECO_SLEW_MARGIN  = 30
+# After the reroute, a missed slew or capacitance limit at SS is repaired with
+# ECO_SLEW_MEND_MARGIN percent of margin and the top is routed again (eco_slew.tcl). The reroute lengthened nets that the ECO had passed: in_data[139]
+# from u_ingress read 253 ps at its far loads before the ECO and 321.5 ps after
+# (moldavite_ffe-power-2).
+export ECO_SLEW_MEND_MARGIN = 10
 export ECO_WEAK_REPEATERS = */BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 15
 # Each round repairs hold only at endpoints under ECO_HOLD_SELECT ps, and those up to
-# ECO_HOLD_MARGIN ps (macro_hold.tcl, select_hold_endpoints): since only changed nets
-# are routed again, an endpoint that the ECO leaves alone keeps its wires and its slack.
-# In release-1.1f the FF round took every endpoint under 15 ps and added 5,866 cells,
-# most of them on shift hops within one clock leaf, whose slack without a buffer is
-# about 14.5 ps at FF. ECO_CLOCK_HOLD_UNCERTAINTY is the SDC's own hold uncertainty,
-# which the selection checks at one pin.
+# ECO_HOLD_MARGIN ps (macro_hold.tcl, select_hold_endpoints). In release-1.1f the FF
+# round took every endpoint under 15 ps and added 5,866 cells, most of them on shift
+# hops within one clock leaf, whose slack without a buffer is about 14.5 ps at FF. The
+# reroute after the ECO removes every signal wire, but a net whose guides did not change
+# comes out much as it was: with the selection on release-1.1f's routed top, the worst
+# hold at FF after the reroute was 2.2 ps (moldavite_ffe-power-2).
+# ECO_CLOCK_HOLD_UNCERTAINTY is the SDC's own hold uncertainty, which the selection
+# checks at one pin.
 export ECO_HOLD_SELECT  = 5
 export ECO_CLOCK_HOLD_UNCERTAINTY = 10
 export ECO_MACRO_MASTER     = fakeram_256x128

@@ -11,9 +11,8 @@ source [file join [file dirname [info script]] port_nets.tcl]
 # delay for its area. With the delay cells named, the tree stage took 1,083 HB4xp67 in
 # place of 2,420 BUFx2 (moldavite_ffe-hold-1) and the routed top held 4,625 hold cells
 # against 7,292 (release-1.1d and release-1.1e); release-1.1d stopped on two slew
-# misses after the ECO's reroute that were not at delay cells. The configuration names
-# BUFx2, which the list allows, so the repairs keep the platform's cells. Setup, slew
-# and power repair keep the platform's list.
+# misses after the ECO's reroute that were not at delay cells. Setup, slew and power
+# repair keep the platform's list.
 #
 # INPUT PORT NETS
 # Hold repair buffers the first net of a missed path, which on a path from an input

@@ -137,9 +137,9 @@ proc port_hold {pins} {
 # repair_timing -hold takes every endpoint under its margin up to that margin. The ECO
 # repairs only the endpoints under ECO_HOLD_SELECT ps, and those up to ECO_HOLD_MARGIN
 # ps: their capturing clock pins take (margin - select) ps more hold uncertainty, and
-# the repair runs with a margin of select. An endpoint that the ECO leaves alone keeps
-# its wires, since only changed nets are routed again, so it needs no margin against the
-# reroute; one that gets buffers is routed again and keeps the full margin.
+# the repair runs with a margin of select. An endpoint that gets buffers keeps the full
+# margin against the reroute; one that the ECO leaves alone keeps its guides, and its
+# wires come out much as they were.
 # Returns the repair margin. Prints the count of endpoints and clock pins.
 proc select_hold_endpoints {select margin} {
   set extra [expr {$margin - $select}]
