@@ -234,13 +234,17 @@ export ECO_CLOCK_HOLD_UNCERTAINTY = 10
 export ECO_MACRO_MASTER     = fakeram_256x128
 export ECO_MACRO_HOLD_UNCERTAINTY = 30
 # The flops of the sample and scan-in ports take ECO_PORT_HOLD_UNCERTAINTY ps of hold
-# uncertainty in the FF round (macro_hold.tcl), 20 ps over the clock's own 10 ps. Every
+# uncertainty in the FF round (macro_hold.tcl), 30 ps over the clock's own 10 ps. Every
 # input port is budgeted against the clock arrival of the flop that signoff's
 # at_mean_arrival picks; that flop is another one in flat timing, where the tiles' flops
 # count too (release-1.1f: 7 ps earlier, and scan_in[19] to
 # u_multiples/g_copy[6].neg_q[80] read -4.6 ps flat against +2.4 ps in sign-off).
 export ECO_PORT_HOLD_PORTS       = adc_data[*] adc_valid scan_in[*]
-export ECO_PORT_HOLD_UNCERTAINTY = 30
+# With 20 ps over the clock's, release-1.1h met hold at FF in the top's own timing
+# (2.6 ps worst after the swap stage) and missed it in flat timing at
+# u_ingress/in_data[322]/D (-1.0 ps) and in_data[55]/D (-0.1 ps), whose reference flop
+# there was u_ram_2/write_data_q[11].
+export ECO_PORT_HOLD_UNCERTAINTY = 40
 # Hold misses left after the reroute are mended by swapping LVT cells on their paths to
 # RVT in place (eco_swap.tcl) until each endpoint has ECO_SWAP_HOLD_MARGIN ps at FF;
 # the swapped top must still meet setup and the limits at SS.
