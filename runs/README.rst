@@ -350,3 +350,44 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - tile sign-off DRC pass
      - 81,401 (die), 8,595 hold cells
+   * - ``moldavite_ffe-power-2``
+     - top
+     - trials on ``release-1.1f``'s databases: ECO hold selection (5,762 hold cells),
+       with delay cells (3,973), balance from HB4xp67 (112 HB4xp67, 437 BUFx2), slew
+       mend after the reroute (3 misses mended in one round)
+     - +8.2 (top, after the ECO, trial B)
+     - 0
+     - +2.2 (top, after the ECO, trial B)
+     -
+     -
+     - 81,401 (die)
+   * - ``release-1.1g``
+     - both
+     - ``make -j 3 signoff`` of ``58f4120``: tile SIGNOFF PASS; stopped by hand at the
+       top's floorplan
+     -
+     -
+     -
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die)
+   * - ``release-1.1h``
+     - both
+     - ``make -j 3 signoff`` of ``e8f5722``: tile SIGNOFF PASS; top to GDS and its
+       checks; both flushes pass; stopped on flat hold at FF (-1.0 ps, sample port)
+     - +12.8 (top, after the swap stage); +14.0 (flat, SS)
+     - 0
+     - -1.0 (flat, FF)
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die), 5,343 hold cells
+   * - ``release-1.1i``
+     - both
+     - ``make -j 3 signoff`` of ``5c85a70``: tile SIGNOFF PASS; top tree stage with
+       1,213 hold cells; stopped by hand in global route
+     -
+     -
+     -
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die)

@@ -134,13 +134,19 @@ parasitics state) when the placement estimate was read before the extracted
 parasitics, as the ECO does on the router's own result; with the extracted
 parasitics alone it put 4 buffers on 4 nets. Routing only the changed nets, with every
 other wire kept, reached 487,038 violations at 20% of the router's first pass, so the
-mend routes the top again as the ECO's reroute does. A run of that whole step on trial
-B was stopped at 09:18 to free memory for the release run beside it.
+mend routes the top again as the ECO's reroute does. The whole step, run twice on
+trial B's rerouted top (6 threads, beside a release run)::
+
+   ECO slew: 3 slew and 0 capacitance violations at slow after the reroute
+   ECO slew: 4 cells added, 8 nets changed
+   ECO slew: top routed again in .../5_route.odb           (28 min 45 s)
+   ECO slew: 0 slew and 0 capacitance violations at slow after the reroute
+   ECO slew: nothing missed, the rerouted top is kept
 
 What followed
 -------------
 
 Commits ``58f4120`` (scan-in port hold), ``424c200`` (restitch data load check),
-``4656cee`` (flush), ``e8f5722`` (hold selection, balance delay cells) and ``5c85a70``
-(slew mend, delay cells for hold) went into the release runs ``release-1.1h`` and
-``release-1.1i``.
+``4656cee`` (flush), ``e8f5722`` (hold selection, balance delay cells), ``5c85a70``
+(slew mend, delay cells for hold) and ``8cce914`` (40 ps of port hold uncertainty, after
+``release-1.1h``) went into the release runs; see ``release-1.1-starts``.

@@ -172,12 +172,14 @@ export TOP_CLOCK_TOLERANCE    = 10
 # route).
 export TOP_PORT_CLOCK_ADVANCE = 20
 export HOLD_SLACK_MARGIN      = 5
-# Cells that hold repair may use besides the platform's list (hold_repair.tcl): the
-# delay cells HB1xp67 to HB4xp67, which give a hold repair its delay in fewer cells
-# than BUFx2. With the ECO's hold selection, the FF round on release-1.1f's routed top
-# added 1,267 cells with them and 3,056 with BUFx2 (moldavite_ffe-power-2).
-export TOP_HOLD_CELLS         = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
-  */HB4xp67_ASAP7_75t_R
+# Cells that hold repair may use besides the platform's list (hold_repair.tcl): BUFx2,
+# which the list already allows, so the repairs keep the platform's cells. The delay
+# cells HB1xp67 to HB4xp67 give a repair its delay in fewer cells (tree stage 1,213
+# against 2,604; the ECO's FF round on release-1.1f's routed top 1,267 against 3,056),
+# but with them the balance at global route left u_ram_0's input gate group at 558.5 ps
+# and the top's skew at 81.5 ps, against 533.2 and 50.7 ps with BUFx2 (release-1.1i,
+# release-1.1j, release-1.1h; moldavite_ffe-power-2).
+export TOP_HOLD_CELLS         = */BUFx2_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 20
 
 # ROUTING
