@@ -442,7 +442,12 @@ chain. The flush of all 24 chains passed with the earlier lengths on the routed 
 ``moldavite_ffe-eco-1`` (``moldavite_ffe-scan-1``). On the first netlist of
 ``moldavite_ffe-route-2`` chains 16 to 23 passed, and the 16 tile chains failed because
 the tiles' scan-out nets kept the ports' names, which the written netlist joined to the
-ports. The flow now renames those nets, and the flush has not been run again.
+ports. The flow now renames those nets. The flush simulates the kit's cell models
+without delays, except a clock-to-output of 20 ps at every flop and latch: without it a
+flop behind more clock gates than the flop before it took the new bit in the same shift,
+and chain 21 of ``release-1.1f`` came out one shift early; with it all 24 chains of that
+routed top pass (``moldavite_ffe-power-2``). The chains' real shift timing is sign-off's
+shift mode.
 
 Firmware sequences
 ------------------

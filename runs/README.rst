@@ -391,3 +391,14 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - tile sign-off DRC pass
      - 81,401 (die)
+   * - ``release-1.1j``
+     - both
+     - ``make -j 3 signoff`` of ``8cce914``: tile SIGNOFF PASS; top through the ECO and
+       one slew mend; stopped by the swap stage's check (setup -30.4 ps at a sample port
+       path behind four HB4xp67)
+     - -30.4 (top, after the slew mend)
+     -
+     - +3.0 (top, after the slew mend)
+     -
+     - tile sign-off DRC pass
+     - 81,401 (die)

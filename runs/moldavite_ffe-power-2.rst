@@ -6,7 +6,7 @@ What was run
 
 Trials on the databases of ``release-1.1f`` (``make -j 3 signoff`` of ``9f3baff``),
 each in a work folder of its own, on 2026-12-23, beside the release runs
-``release-1.1g`` to ``release-1.1i``:
+``release-1.1g`` to ``release-1.1k``:
 
 - counts of the routed top's hold cells by what they feed (``6_final.odb``), and its
   power by cell from sign-off's ``power/instances.tsv`` of the hand-run top sign-off;

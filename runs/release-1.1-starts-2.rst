@@ -1,4 +1,4 @@
-release-1.1g to release-1.1i: three more starts of the 1.1 release run, stopped by hand or by the top's checks
+release-1.1g to release-1.1j: four more starts of the 1.1 release run, stopped by hand or by the top's checks
 =============================================================================================================
 
 What was run
@@ -18,6 +18,8 @@ Run                 Commit      Change over ``release-1.1f``
                                 port hold uncertainty
 ``release-1.1i``    ``5c85a70`` and the slew mend after the reroute, delay cells for
                                 hold repair
+``release-1.1j``    ``8cce914`` and 40 ps of hold uncertainty at the port flops in the
+                                ECO's FF round
 ==================  ==========  ======================================================
 
 What each reached
@@ -69,3 +71,24 @@ to 533.2 ps), the latest ``u_ram_0/write_data_q[6]``'s::
    [INFO FLW-9134] Clock tree: 208 groups at 480.1 to 501.2 ps (target 490 ps), 9 delay buffers dropped, 567 added, 2 groups moved to an earlier leaf, 12 rounds.
    [INFO RSZ-0032] Inserted 1213 hold buffers.
    [INFO FLW-9134] Clock tree: 208 groups at 496.3 to 558.5 ps (target 512.0411573529412 ps), 75 delay buffers dropped, 79 added, 0 groups moved to an earlier leaf, 6 rounds.
+
+``release-1.1j`` went through the ECO, its reroute, one round of the slew mend, and
+stopped in the swap stage's check at SS::
+
+   ECO at fast: setup WNS 200.8 ps, hold WNS -7.0 ps, 0 slew and 0 capacitance violations, 0 tile trim buffers
+   Hold uncertainty 40 ps at 475 flops on the listed ports, worst hold there -26.3 ps, was 3.7 ps; 16 block inputs left out
+   Hold selection: 1007 endpoints under 5 ps, 474 clock pins take 10 ps more hold uncertainty, 0 endpoints without a clock pin
+   ECO: 1102 cells added, 2201 nets to route again
+   ECO slew: 6 slew and 0 capacitance violations at slow after the reroute
+   ECO slew: 3 cells added, 4 nets changed
+   ECO slew: 0 slew and 0 capacitance violations at slow after the reroute
+   ECO swap: 0 cells swapped, hold WNS 3.0 ps at fast after
+   ECO swap: 0 cells swapped, setup WNS -30.4 ps at slow, 0 slew and 0 capacitance violations
+
+The slew mend did its work. The setup miss was the sample port path ``adc_data[0]`` to
+``u_ingress/in_data[0]/D``: its hold repair at FF had put four HB4xp67 behind the input
+buffer, 446 ps at SS, where ``release-1.1h`` (BUFx2, 30 ps) left every sample port
+path at least 176.9 ps of setup at SS. The FF round sees only the fast corner, so it
+cannot weigh the delay cells' slow delay. The next start (``release-1.1k``, commit
+``c16252c``) keeps BUFx2 for hold, as ``release-1.1h`` did, with the 40 ps and the
+slew mend.

@@ -151,7 +151,7 @@ route, so that it can be taken up again at the ECO.
 | `make signoff` | Both levels from a clean checkout to GDS, sign-off and the project's checks |
 | `make power-breakdown-tile`, `make power-breakdown-top` | Each level's sign-off power by unit and class, with the cell count of each class (hold buffers among them) |
 | `make shift-power-tile`, `make shift-power-top` | Power in scan shift at 100 MHz and TT, from a netlist simulation of random shifting |
-| `make power-checks-bad`, `make scan-reorder-bad` | The power scripts and the top's scan reorder, each on a bad input, where it must fail |
+| `make power-checks-bad`, `make scan-reorder-bad`, `make scan-flush-bad` | The power scripts, the top's scan reorder (a forked chain, mixed clocks, a moved data load) and the scan flush (a flop's scan enable tied low), each on a bad input, where it must fail; the reorder also on its own database, where it must pass |
 | `make views`, `make views-bad` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
 
 With the 1.1 flow, `make -j 3 signoff` of `9f3baff` (`release-1.1f`) ran alone on 15
