@@ -4,54 +4,108 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 lowers power at 1.0 GHz with the same function, outlines and limits. It is
-not cut: its release run ``release-1.1f`` (``runs/release-1.1f.rst``, commit ``9f3baff``)
-went through the whole flow, and stopped in the top's own checks before the top's
-sign-off. Release 1.0 stays the signed-off release and builds from ``b1781aa``.
+Version
+~~~~~~~
 
-What 1.1 changes, on main:
+Moldavite-FFE 1.1 is commit ``c16252c``. Its figures come from one ``make -j 3 signoff``
+of that commit from a clean checkout, run ``release-1.1k`` (``runs/release-1.1k.rst``):
+``SIGNOFF PASS ffe_tile: 27 passed`` and ``SIGNOFF PASS moldavite_ffe: 29 passed``, with
+the project's checks, both scan flushes and the four-state run passing. The commits
+after it change records, documents and the pending list only. Release 1.1 lowers power
+at 1.0 GHz with the same RTL (unchanged since ``40244ea``), outlines and locked limits.
+Release 1.0 builds from ``b1781aa``.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``release-1``)
+     - 1.1 target
+     - 1.1 (``release-1.1k``)
+   * - Top ``power_mw``, workload run at TT
+     - 149.19 mW
+     - at most 141 mW
+     - 139.05 mW
+   * - Top's own cells (``power_mw`` less ``macro_power_mw``)
+     - 22.59 mW
+     - at most 17.0 mW
+     - 17.21 mW, missed
+   * - Top ``clock_power_mw``
+     - 8.46 mW
+     - at most 5.5 mW
+     - 3.90 mW
+   * - Hold cells at the top
+     - 9,156
+     - at most 2,500
+     - 6,153, missed
+   * - Tile ``power_mw``
+     - 10.94 mW
+     - at most 10.4 mW
+     - 10.34 mW
+
+The top's ``macro_power_mw`` of 121.84 mW is the eight tiles at their own run's
+10.343 mW, the five SRAMs by their Liberty (14.10 mW) and the 5 mW a SRAM that the IR
+analysis plans (25.00 mW). The two missed targets stand in ``signoff/pending`` with
+their three attempts and causes.
+
+What 1.1 changes
+~~~~~~~~~~~~~~~~
 
 - **Tile power recovery.** BUFx6f clock leaves, no dummy loads, logic with over 150 ps
   of setup slack moved to RVT and to x1 AO21/AO22, and a 12 ps hold margin in place of
-  20. The tile measures 10.34 mW against 10.94 mW, with setup +49.3 ps at SS and hold
-  +9.8 ps at FF (``ffe_tile-power-1``, equal in ``release-1.1`` and ``release-1.1f``).
+  20: 10.34 mW, setup +49.3 ps at SS, hold +9.8 ps at FF (``ffe_tile-power-1``).
 - **Top clock tree.** Each gate copy drives its flops through BUFx4 leaves, one for up
-  to 16 flops, in place of the builder's gated trees of BUFx24. The balance uses BUFx2
-  delay buffers, a target of 490 ps, moves a late group to an earlier net of the tree,
-  and balances the sample port groups 20 ps early. At global route the groups are
-  balanced to their median arrival. In a placement estimate at TT the tree's cells fall
-  from 9.37 to 4.40 mW (``moldavite_ffe-power-1``). Routed, the flat clock reads 537.6 ps
-  latest and 76.2 ps of skew (``release-1.1f``).
-- **Scan order.** The top's eight chains are stitched again after the tree, one clock
-  leaf and branch at a time: 4,617 of 5,108 hops stay on one leaf, and the tree stage
-  inserts 2,414 hold buffers against 3,930 in 1.0.
-- **Hold repair at the ports.** Every hold repair of the top holds the input port nets,
-  so that its buffers go behind each port's input buffer, beside its flop. Buffered at
-  the port, each one had legalized the whole placement at global route (70 minutes in
-  ``release-1.1``, 1 minute since) and driven the long wire to the input buffer (slew
-  misses after the ECO in ``release-1.1b``). The ECO's FF round gives the sample ports'
-  467 flops 30 ps of hold uncertainty, as the SRAMs get (``moldavite_ffe-hold-1``,
-  ``release-1.1-starts``).
+  to 16 flops, in place of the builder's gated trees of BUFx24. The balance is built
+  from HB4xp67 delay cells of about 75 ps at SS and trimmed with BUFx2, to a target of
+  490 ps; a late group moves to an earlier net of the tree, and the sample port groups
+  are balanced 20 ps early. The clock network takes 3.90 mW, its delay cells 0.98 mW
+  (``moldavite_ffe-power-1``, ``moldavite_ffe-power-2``).
+- **Scan order.** The 24 top chains are stitched again after the tree, one clock leaf
+  and branch at a time, and the restitch checks that every data load of a chain flop
+  still hangs on that flop (6,252 loads). ``make scan-reorder-bad`` runs it on its own
+  database and on a forked chain, mixed clocks and a moved data load.
+- **Hold at the top.** Every hold repair holds the input port nets, so its buffers go
+  behind each port's input buffer. The ECO repairs hold only at endpoints under 5 ps,
+  and gives them 10 ps more hold uncertainty so that they keep 15 ps against the
+  reroute; the sample and scan-in ports' flops take 40 ps of hold uncertainty and the
+  SRAMs 30 ps, since flat timing measures the port budget from another reference flop
+  than the top's own timing does (``release-1.1f``, ``release-1.1h``).
+- **Slew after the reroute.** The ECO's reroute lays some long nets differently each
+  time; ``eco_slew.tcl`` reads the rerouted top at SS and, when a limit is missed,
+  repairs and routes again (``moldavite_ffe-power-2``, ``release-1.1j``).
+- **Scan flush.** The flush gives every flop and latch 20 ps of clock-to-output, so a
+  flop behind more zero-delay clock gates no longer takes the new bit in the same
+  shift; ``make scan-flush-bad`` shows that it fails on a flop whose scan enable is
+  tied low.
 - **Views.** ``make views`` reads the final files and no longer runs the flow's finish.
 - **Power account.** ``make power-breakdown-tile`` and ``power-breakdown-top`` split
   sign-off's power by unit and class, and ``make shift-power-tile`` and
-  ``shift-power-top`` measure scan shift at 100 MHz. The 1.0 account below is corrected.
+  ``shift-power-top`` measure scan shift at 100 MHz (19.27 mW for the whole block on
+  1.0's databases, ``release-1-rebuild``; not measured on 1.1's).
 
-Open in 1.1:
+How 1.1 was reached
+~~~~~~~~~~~~~~~~~~~
 
-- ``release-1.1f`` stopped on the top's flat hold at FF (-4.6 ps, ``scan_in[1]`` into
-  tile 0, a shift path) and on the scan flush of chain 21 (one shift early). Sign-off,
-  run by hand on that build, failed ``equiv`` and ``gatesim``: bit 7 of SRAM 3's write
-  data comes from ``write_data_q[27]`` from the top's tree stage on: the scan restitch
-  after the tree moved a scan-out buffer that also fed that bit. The restitch now
-  leaves such buffers in place, checked at the tree stage only. The top's 1.1 power,
-  clock power and own-cell power have no figure from a passing run.
-- Hold cells: 8,595 at the top after the ECO in ``release-1.1f`` against the 2,500 of the
-  target; 4,625 with the delay cells HB1xp67 to HB4xp67 in ``release-1.1d``, which
-  stopped on two slew misses after the ECO's reroute. Most come from the ECO's FF round.
+Ten starts of the release run came before ``release-1.1k`` (``release-1.1``,
+``release-1.1b`` to ``release-1.1j``; ``runs/release-1.1-starts.rst``,
+``runs/release-1.1f.rst``, ``runs/release-1.1-starts-2.rst``). They found the restitch
+moving a data load into SRAM 3 (``equiv`` and ``gatesim`` failed by hand on
+``release-1.1f``), the flush's race, the flat hold misses at the ports, slew misses
+after the ECO's reroute, and the delay cells' cost to the sample ports' setup and to the
+balance at global route.
+
+Open after 1.1
+~~~~~~~~~~~~~~
+
+- The hold-cell and own-cell targets, as above.
 - The RTL changes that the plan allowed (a narrower T1 cut, slicers that select the
-  level before one error compare) were not made, and the tile's flops upsized by its
-  setup repair (0.26 mW) were not shielded.
+  level before one error compare) were not made: each needs a design review by someone
+  who did not write it. The tile's flops upsized by its setup repair (0.26 mW) were not
+  shielded.
+- Shift power was not measured on 1.1's databases.
 
 Release 1.0
 -----------

@@ -402,3 +402,13 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - tile sign-off DRC pass
      - 81,401 (die)
+   * - ``release-1.1k``
+     - both
+     - ``make -j 3 signoff`` of ``c16252c``: SIGNOFF PASS at both levels, every project
+       check, both flushes and the four-state run pass; release 1.1
+     - +20.7 (top, sign-off); +13.1 (flat, SS); +49.3 (tile)
+     - 0
+     - +4.0 (top, sign-off and flat, FF); +9.8 (tile)
+     -
+     - 0 on sign-off's windows, both levels
+     - 81,401 (die), 6,153 hold cells, 139.05 mW

@@ -1,5 +1,5 @@
 moldavite_ffe-power-2: hold cells, balance delay and the ECO's reroute on release-1.1f
-=====================================================================================
+======================================================================================
 
 What was run
 ------------

@@ -7,20 +7,20 @@ What was run
 Each is ``make -j 3 signoff`` from a fresh clone with an empty ``build/`` link, on
 2026-12-23, on 15 cores, beside the trials of ``moldavite_ffe-power-2``.
 
-==================  ==========  ======================================================
-Run                 Commit      Change over ``release-1.1f``
-==================  ==========  ======================================================
-``release-1.1g``    ``58f4120`` restitch fix; scan-in ports' flops take the port hold
-                                uncertainty in the ECO's FF round
-``release-1.1h``    ``e8f5722`` and the restitch's data load check, the flush's
-                                clock-to-output, the ECO's hold selection, the balance
-                                from HB4xp67 and BUFx2, block inputs left out of the
-                                port hold uncertainty
-``release-1.1i``    ``5c85a70`` and the slew mend after the reroute, delay cells for
-                                hold repair
-``release-1.1j``    ``8cce914`` and 40 ps of hold uncertainty at the port flops in the
-                                ECO's FF round
-==================  ==========  ======================================================
+==================  ============  ======================================================
+Run                 Commit        Change over ``release-1.1f``
+==================  ============  ======================================================
+``release-1.1g``    ``58f4120``   restitch fix; scan-in ports' flops take the port hold
+                                  uncertainty in the ECO's FF round
+``release-1.1h``    ``e8f5722``   and the restitch's data load check, the flush's
+                                  clock-to-output, the ECO's hold selection, the balance
+                                  from HB4xp67 and BUFx2, block inputs left out of the
+                                  port hold uncertainty
+``release-1.1i``    ``5c85a70``   and the slew mend after the reroute, delay cells for
+                                  hold repair
+``release-1.1j``    ``8cce914``   and 40 ps of hold uncertainty at the port flops in the
+                                  ECO's FF round
+==================  ============  ======================================================
 
 What each reached
 -----------------

@@ -18,16 +18,17 @@ moldavite_ffe,bench_pattern_symbols_per_cycle,53.125
 moldavite_ffe,bench_symbols_per_cycle,64
 moldavite_ffe,bench_workload_end_ns,3402
 moldavite_ffe,bench_workload_start_ns,316
-moldavite_ffe,cell_area_um2,5653.47
+moldavite_ffe,cell_area_um2,5042.71
 moldavite_ffe,core_area_um2,80077.1
 moldavite_ffe,die_area_um2,81401.3
 moldavite_ffe,excepted_endpoints,4350
 moldavite_ffe,exceptions,16
-moldavite_ffe,hold_slack_ns,0.004455
+moldavite_ffe,hold_slack_ns,0.003966
 moldavite_ffe,max_delays_ns,1
+moldavite_ffe,own_cells_power_mw,17.2108
 moldavite_ffe,period_ns,1
-moldavite_ffe,power_mw,149.19
-moldavite_ffe,setup_slack_ns,0.030503
+moldavite_ffe,power_mw,139.051
+moldavite_ffe,setup_slack_ns,0.020666
 moldavite_ffe,synth_cells,28245
-moldavite_ffe,timed_endpoints,28507
-moldavite_ffe,wire_length_um,540531
+moldavite_ffe,timed_endpoints,28499
+moldavite_ffe,wire_length_um,537984

@@ -9,38 +9,53 @@ through a request/acknowledge register port on its own clock. The block is built
 ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 `moldavite_ffe`.
 
-![Routed top level, release-1](doc/images/moldavite_ffe_routed.png)
+![Routed top level, release-1.1k](doc/images/moldavite_ffe_routed.png)
 
-**Status: release 1.0 (commit `b1781aa`) is the signed-off release; both levels give
-SIGNOFF PASS.** Its figures are those of run `release-1`; a rebuild of 1.0 on a new
-machine (`release-1-rebuild`) gave the same figures. The RTL is frozen at commit
-`40244ea`.
+**Status: release 1.1 (commit `c16252c`) is the signed-off release; both levels give
+SIGNOFF PASS** in its release run `release-1.1k`, one `make -j 3 signoff` of that
+commit from a clean checkout (`runs/release-1.1k.rst`). Release 1.1 lowers power at the
+same function, clock, outlines and limits: the top's `power_mw` falls from 149.19 to
+139.05 mW, its clock network from 8.46 to 3.90 mW and the tile from 10.94 to 10.34 mW.
+Two of its five power targets are missed and listed in `signoff/pending`: the top's own
+cells (17.21 mW against 17.0) and the hold cells (6,153 against 2,500). Release 1.0
+(commit `b1781aa`, run `release-1`) stays buildable from its commit. The RTL is
+unchanged since commit `40244ea`.
 
-**Release 1.1, which lowers power at the same function, clock and outlines, is not
-cut.** Its flow changes are on main: the tile's power recovery (10.94 to 10.34 mW,
-SIGNOFF PASS, `ffe_tile-power-1`), the top's gate leaves in place of the builder's
-gated trees with BUFx2 balance delay, the scan chains stitched again by clock leaf
-after the tree, the input port nets held during every hold repair at the top, 30 ps of
-hold uncertainty at the sample ports' flops in the ECO, the corrected power account
-with a breakdown by unit and class, and shift power. Its release run (`release-1.1f`)
-went through the whole flow: the tile to SIGNOFF PASS at 10.34 mW, the top to GDS with
-setup +5.6 ps at SS after the ECO, flat clock, feeder fanout, SLVT share and channels
-passing. It stopped in the top's own checks: flat hold at FF missed by 4.6 ps on a
-shift path from `scan_in[1]` into tile 0, and the scan flush of chain 21 came out one
-shift early. Sign-off, run by hand on that build, then found bit 7 of SRAM 3's write
-data wired to the wrong register (`equiv` and `gatesim` fail) from the top's tree stage
-on: the scan restitch after the tree had moved a scan-out buffer that also fed that
-bit (`runs/release-1.1f.rst`). The restitch now leaves such buffers in place; the fix
-was checked at the tree stage only, not yet through routing and sign-off. Release 1.0
-is unaffected.
+Release 1.1 changes the flow only: the tile's power recovery, the top's clock gates
+driving their flops through BUFx4 leaves, a balance built from HB4xp67 delay cells
+trimmed with BUFx2, the scan chains stitched again by clock leaf after the tree (with a
+check that no data load moves), the input port nets held during every hold repair, an
+ECO that repairs hold only where it is missed (under 5 ps) and keeps a 15 ps margin
+there, 40 ps of hold uncertainty at the sample and scan-in ports' flops and 30 ps at
+the SRAMs in the ECO, a slew mend after the ECO's reroute, a scan flush that gives the
+flops a clock-to-output, the corrected power account with a breakdown by unit and class,
+and shift power. `doc/release.rst` gives the account of both releases.
 `signoff/pending` lists what is open.
 
 ## Targets and results
 
-These are release 1.0's figures, the signed-off state. Every figure names the run that
-made it (`runs/`). Tile figures come from its full sign-off run unless the run says
-otherwise. With the 1.1 flow the tile keeps every target (setup +49.3 ps at SS, hold
-+9.8 ps at FF, stage balance 9.1 ps, latest flop 196.9 ps, `release-1.1`).
+Every figure names the run that made it (`runs/`). Tile figures come from its full
+sign-off run unless the run says otherwise. Release 1.1's figures for the closure
+targets, beside 1.0's:
+
+| Target | Limit | 1.0 (`release-1`) | 1.1 (`release-1.1k`) |
+|---|---|---|---|
+| Sign-off, both levels | SIGNOFF PASS | PASS (26 and 28 checks) | PASS (27 and 29 checks) |
+| Tile setup at SS / hold at FF | not negative | +88.3 / +18.0 ps | +49.3 / +9.8 ps |
+| Top setup at SS / hold at FF, sign-off | not negative | +30.5 / +4.5 ps | +20.7 / +4.0 ps |
+| Top flat setup at SS / hold at FF | not negative | +21.7 / +4.2 ps | +13.1 / +4.0 ps |
+| Clock insertion, flat, SS | at most 595 ps | 520.1 ps | 526.5 ps |
+| Clock skew over every core flop, flat | at most 100 ps | 71.8 ps | 79.8 ps |
+| Clock pin slew at TT | at most 60 ps | 47.6 ps | 44.7 ps |
+| Top static IR drop | 2.5% | 1.52% / 1.73% | 1.70% |
+| Top DRC on sign-off's windows | clean | 0 | 0 |
+| SLVT share | at most 25% | 0% | 0% (21,071 and 38,676 cells) |
+| Plain channels between tiles | at most 10 um | 9.87 um | 9.87 um |
+| Feeder fanout | at most 24 loads | 2 | 2 |
+| Scan flush, 24 top chains, and four-state run | pass | PASS | PASS |
+
+The table below is release 1.0's, in full. With the 1.1 flow the tile's stage balance
+reads 9.1 ps and its latest flop 196.9 ps (`release-1.1`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -88,11 +103,11 @@ and a tile counts the same at both levels.
 
 | Figure | 1.0 (`release-1`) | 1.1 target | 1.1 result | Run |
 |---|---|---|---|---|
-| Top `power_mw`, same workload, same SRAM account | 149.19 mW | at most 141 mW | no figure from a passing run | `release-1.1f` |
-| Top's own cells (`power_mw` less `macro_power_mw`) | 22.59 mW | at most 17.0 mW | no figure from a passing run | `release-1.1f` |
-| Top `clock_power_mw` | 8.46 mW | at most 5.5 mW | no figure from a passing run; the tree's cells 9.37 to 4.40 mW in a placement estimate at TT | `moldavite_ffe-power-1` |
-| Hold buffers at the top (cells named `hold*`) | 9,156 | at most 2,500 | missed: 8,595 after the ECO; 4,625 with delay cells in a run stopped by two slew misses | `release-1.1f`, `release-1.1d` |
-| Tile `power_mw` | 10.94 mW | at most 10.4 mW | 10.34 mW, SIGNOFF PASS | `release-1.1f`, `ffe_tile-power-1` |
+| Top `power_mw`, same workload, same SRAM account | 149.19 mW | at most 141 mW | 139.05 mW, met | `release-1.1k` |
+| Top's own cells (`power_mw` less `macro_power_mw`) | 22.59 mW | at most 17.0 mW | 17.21 mW, missed (pending) | `release-1.1k` |
+| Top `clock_power_mw` | 8.46 mW | at most 5.5 mW | 3.90 mW, met | `release-1.1k` |
+| Hold buffers at the top (cells named `hold*`) | 9,156 | at most 2,500 | 6,153, missed (pending); 3,973 in a trial ECO with delay cells, which costs the sample ports setup | `release-1.1k`, `moldavite_ffe-power-2` |
+| Tile `power_mw` | 10.94 mW | at most 10.4 mW | 10.34 mW, met | `release-1.1k` |
 | Shift power at 100 MHz, whole block | not measured | measured | 19.27 mW (1.0's databases) | `release-1-rebuild` |
 
 The top's power account in 1.0 is 87.51 mW for the eight tiles at their own run's
@@ -113,14 +128,14 @@ and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 which CI runs through `.ci/run`. It checks the lock of the specification's limits,
 runs the reference model's tests, the tile's unit test and the four-state run, runs
 sign-off's design, bench, coverage and mutant checks on both levels, takes the tile
-through global placement with the flow's own checks and a scan flush, and runs
+through global placement with the flow's own checks, a scan flush and the flush on a bad netlist, and runs
 sign-off's early checks on both levels (the top on its synthesized netlist). The steps
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
 beside the flow's runs, in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
 single-threaded hold repair of `release-1.1`, in 6.5 minutes at commit `a9183d8`
-beside the release run `release-1.1f`, and in 6.5 minutes alone at commit `33ed6a9`.
+beside the release run `release-1.1f`, in 6.5 minutes alone at commit `33ed6a9`, and in 5.8 minutes at commit `8cce914` beside `release-1.1j`.
 
     make -j 3 signoff
 
@@ -154,11 +169,11 @@ route, so that it can be taken up again at the ECO.
 | `make power-checks-bad`, `make scan-reorder-bad`, `make scan-flush-bad` | The power scripts, the top's scan reorder (a forked chain, mixed clocks, a moved data load) and the scan flush (a flop's scan enable tied low), each on a bad input, where it must fail; the reorder also on its own database, where it must pass |
 | `make views`, `make views-bad` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
 
-With the 1.1 flow, `make -j 3 signoff` of `9f3baff` (`release-1.1f`) ran alone on 15
-cores for 93 minutes to the top's checks: the tile to SIGNOFF PASS in 29, and the top's
-hold repair at global route in 1 minute (it took 70 in `release-1.1`, while it still
-buffered the port nets). It then stopped on the top's flat hold at FF and the scan flush
-of one chain, before the top's sign-off.
+Run `release-1.1k` did this once for release 1.1, from a clean clone of `c16252c`, in
+98 minutes on 15 cores beside another run for its first half hour. After the top's
+ECO and reroute, `eco_slew.tcl` checks slew at SS and, when a limit is missed, repairs
+and routes the top again, which adds about 15 minutes a round (none were needed in
+`release-1.1k`).
 
 `build/` holds every result and is never committed.
 
