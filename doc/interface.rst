@@ -178,7 +178,9 @@ two cases:
 * a write to a shadow register (``COEFF``, ``THRESHOLD``, ``LEVEL``) while
   ``STATUS.COMMIT_PENDING`` is set waits until it clears;
 * a write to ``CAPTURE_READ`` while ``STATUS.READ_PENDING`` is set waits until it
-  clears.
+  clears;
+* a write to ``CAPTURE_STRIDE`` while ``STATUS.CAPTURE_PENDING`` is set waits until it
+  clears (release 1.2).
 
 Every other transfer is acknowledged within two ``cfg_clk`` cycles of the request.
 Firmware that may hold the core in reset reads ``STATUS`` before such a write, because
@@ -228,6 +230,12 @@ beyond a register's width read as zero.
      - RO
      - 0
      - Holding register bits [31:0], [63:32], [95:64], [127:96]
+   * - 0x020
+     - ``CAPTURE_STRIDE``
+     - RW
+     - 0
+     - [7:0] ``STRIDE`` (S). A capture records every (S+1)-th valid word. Release 1.2;
+       in release 1.1 the address reads zero and ignores writes
    * - 0x100 + 4k
      - ``COEFF[k]``
      - RW
@@ -285,8 +293,12 @@ Capture
 -------
 
 Writing ``CONTROL.CAPTURE_START`` sets ``CAPTURE_PENDING``. When the core takes the
-request it records the next 256 valid words at SRAM addresses 0 to 255, in order, and
-sets ``CAPTURE_BUSY`` until the last word is written. Bubbles are not recorded.
+request it records 256 valid words at SRAM addresses 0 to 255, in order, and sets
+``CAPTURE_BUSY`` until the last one is written. With the stride S from
+``CAPTURE_STRIDE``, the capture records the first valid word after its start and then
+every (S+1)-th valid word, so address a holds valid word a(S+1) counted from the first
+record, and a capture spans 256(S+1) valid words. Bubbles are neither recorded nor
+counted. With S = 0 every valid word is recorded, which is the capture of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -305,16 +317,23 @@ sets ``CAPTURE_BUSY`` until the last word is written. Bubbles are not recorded.
      - ``dec_symbols[127:0]`` of the same word
 
 The first captured word is one presented on ``adc_data`` after the ``CAPTURE_START``
-write was acknowledged. All five SRAMs hold the same 256 words. A ``CAPTURE_START``
-while a capture runs restarts it: the new capture writes from address 0 with the next
-words, and addresses written by the earlier one are overwritten as the new one
-reaches them.
+write was acknowledged. At every address all five SRAMs hold one and the same word.
+A ``CAPTURE_START`` while a capture runs restarts it: the new capture writes from
+address 0 with the next words and its own stride, and addresses written by the earlier
+one are overwritten as the new one reaches them.
+
+The stride of a capture is the value that ``CAPTURE_STRIDE`` held when
+``CAPTURE_START`` was written, because a stride write waits while the start is pending.
+A stride written during a capture applies from the next ``CAPTURE_START``. The register
+is in the control domain and returns to zero with a control reset only.
 
 Firmware reads a captured word by writing ``CAPTURE_READ`` with the SRAM number and
 address. ``READ_PENDING`` is set at once. The core reads the SRAM in the first cycle in
 which that SRAM is not written by a capture, and ``READ_PENDING`` clears once the word
-is in ``CAPTURE_DATA0`` to ``CAPTURE_DATA3``. A capture runs for at most 256 valid
-words, so a read never waits without bound while words arrive. SRAM numbers 5 to 7
+is in ``CAPTURE_DATA0`` to ``CAPTURE_DATA3``. A capture writes at most 256 records, so
+a read never waits without bound while words arrive. With S above 0 the SRAMs are free
+in the cycles of skipped words, so reads during a capture wait at most one record of
+their group. SRAM numbers 5 to 7
 load zero into the holding register. Reads of ``CAPTURE_DATA`` while ``READ_PENDING``
 is set return the previous word.
 
@@ -350,8 +369,10 @@ Control reset alone (``cfg_rst_n``):
 * ``cfg_ack`` is low from the fall of ``cfg_rst_n`` until the second rising ``cfg_clk``
   edge after it rises. A request present in the cycle that follows that edge is
   served.
-* ``STATUS`` pending flags, ``CAPTURE_READ`` and ``CAPTURE_DATA`` return to zero. An
-  operation in progress may or may not complete in the core. Firmware repeats it.
+* ``STATUS`` pending flags, ``CAPTURE_READ``, ``CAPTURE_STRIDE`` and ``CAPTURE_DATA``
+  return to zero. An operation in progress may or may not complete in the core.
+  Firmware repeats it. A capture start that the core takes while the control reset
+  clears ``CAPTURE_STRIDE`` may use any stride.
 * The shadow set, the active configuration, traffic, captures and
   ``CORE_RESET_FLAG`` are not touched.
 
@@ -381,18 +402,30 @@ Requests that meet
        whole. Firmware commits again
    * - ``CAPTURE_START`` during a capture
      - The capture restarts from address 0
+   * - ``CAPTURE_START`` during a capture, with a new stride written in between
+     - The capture restarts from address 0 with the new stride on both the sample and
+       the decision side. Addresses not yet reached keep the earlier capture's words
+   * - ``CAPTURE_STRIDE`` written while a capture start is pending
+     - The write waits until ``CAPTURE_PENDING`` clears, so the pending capture uses the
+       earlier stride and the next one the new stride
+   * - ``CAPTURE_STRIDE`` written during a capture
+     - Acknowledged at once. The running capture keeps its stride
    * - ``CAPTURE_START`` and ``COMMIT`` pending together
      - Both complete. Their order is free, so the captured words may use either
        configuration for words before the commit takes effect
    * - Capture read during a capture
      - The read of SRAM 0 to 2 or 3 to 4 uses the first cycle with no capture write to
-       that SRAM. With ``adc_valid`` always high it waits for the end of the capture
+       that SRAM. With ``adc_valid`` always high it waits for the end of the capture at
+       S = 0, and for the next skipped word at S above 0
    * - Capture read while the core is in reset
      - The read completes after the reset ends
    * - ``CAPTURE_READ`` written while a read is pending
      - The write waits until the pending read completes
    * - Core reset during a capture
-     - The capture stops and ``CAPTURE_BUSY`` reads 0. Words already written stay
+     - The capture stops and ``CAPTURE_BUSY`` reads 0. Words already written stay.
+       ``CAPTURE_STRIDE`` keeps its value, and the next capture uses it
+   * - Control reset during a capture
+     - The capture runs to its end with its stride. ``CAPTURE_STRIDE`` reads 0
    * - ``CLEAR_RESET_FLAG`` and a core reset together
      - The reset wins and the flag stays set, also when the clear was pending during the
        reset
