@@ -297,7 +297,7 @@ request it records 256 valid words at SRAM addresses 0 to 255, in order, and set
 ``CAPTURE_BUSY`` until the last one is written. With the stride S from
 ``CAPTURE_STRIDE``, the capture records the first valid word after its start and then
 every (S+1)-th valid word, so address a holds valid word a(S+1) counted from the first
-record, and a capture spans 256(S+1) valid words. Bubbles are neither recorded nor
+record, and the last record is valid word 255(S+1). Bubbles are neither recorded nor
 counted. With S = 0 every valid word is recorded, which is the capture of release 1.1.
 
 .. list-table::
@@ -404,7 +404,9 @@ Requests that meet
      - The capture restarts from address 0
    * - ``CAPTURE_START`` during a capture, with a new stride written in between
      - The capture restarts from address 0 with the new stride on both the sample and
-       the decision side. Addresses not yet reached keep the earlier capture's words
+       the decision side. Addresses not yet reached keep the earlier capture's words.
+       SRAMs 3 and 4 take each word four cycles after SRAMs 0 to 2, so the five agree
+       at an address once its decision record is written
    * - ``CAPTURE_STRIDE`` written while a capture start is pending
      - The write waits until ``CAPTURE_PENDING`` clears, so the pending capture uses the
        earlier stride and the next one the new stride

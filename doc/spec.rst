@@ -310,30 +310,28 @@ thus record the same words, which are the valid words loaded into stage 1 at S o
 later. A new start restarts each side when the marker reaches it, and a core reset
 stops both and clears the markers.
 
-From release 1.2 both sides decimate by the stride of ``CAPTURE_STRIDE``. The sample
-side copies the register at S, where it is stable because a stride write waits while
-the start is pending. Each side keeps a stride copy, a skip count and a running flag,
-and its active flag now means that the next valid word in its slot is a record. The
-flag is set one valid word ahead, so the SRAM write terms are those of release 1.1
-(``in_valid`` and the marker or the active flag), and no new gate enters the write,
-address select and input gate paths, the top's slowest.
+From release 1.2 the sample side decimates by the stride of ``CAPTURE_STRIDE``, and the
+decision side follows it. The sample side copies the register at S, where it is
+stable because a stride write waits while the start is pending. It keeps that copy, a
+skip count and a running flag, and its active flag now means that the next valid word
+in its slot is a record. The flag is set one valid word ahead, so the SRAM write terms
+are those of release 1.1 (``in_valid`` and the marker or the active flag), and no new
+gate enters the write, address select and input gate paths, the top's slowest.
 
-- On a record the skip count loads the side's stride copy, and the active flag is set
-  if that copy is zero. The record at address 255 clears the running and active flags.
+- On a record the skip count loads the stride copy, and the active flag is set if the
+  copy is zero. The record at address 255 clears the running and active flags.
 - On each skipped valid word of a running side the count steps down, and the active
   flag is set when it reaches zero.
-- On its marker word each side reloads from the value that it takes at that edge: the
-  sample side from the stride taken at S, and the decision side from the sample side's
-  copy, which it also stores as its own. A decision side that reloaded from its own
-  older copy would pair a different word in SRAMs 3 and 4 with the record in SRAMs 0
-  to 2. The sample copy changes only at a take, and two takes are many core cycles
-  apart in the handshake, so the decision side, five edges behind, reads the same value.
 - A marker on a bubble clears the skip count and sets the active flag, so the first
   valid word after it is the first record.
-- ``CAPTURE_BUSY`` follows the decision side's running flag where it followed its
-  active flag in release 1.1.
 
-A core reset clears both copies, both skip counts and both running flags.
+Each word that the sample side writes carries a record flag down the pipeline beside
+its valid bit, and the flag in the dec slot is the decision side's active flag. The
+decision side therefore writes exactly the words that the sample side wrote, in the
+same order, whatever the stride and however starts and resets fall, and it needs no
+stride copy of its own. ``CAPTURE_BUSY`` is held by the sample side's running flag and
+by the record flags until the last decision record is written. A core reset clears the
+stride copy, the skip count, the running flag and the record flags.
 
 Firmware reads use the first cycle in which the addressed SRAM is not written. SRAMs 0
 to 2 are written as words enter stage 2 and SRAMs 3 and 4 as words leave stage 5, so a

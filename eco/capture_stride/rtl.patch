@@ -9,7 +9,7 @@ diff -ru a/rtl/ffe_capture.sv b/rtl/ffe_capture.sv
    input  logic                                in_valid,
    input  logic                                mul_valid,
    input  logic                                t1_valid,
-@@ -41,12 +42,21 @@
+@@ -41,11 +42,18 @@
    logic                      start_t1;
    logic                      start_t2;
    logic                      start_dec;
@@ -23,17 +23,14 @@ diff -ru a/rtl/ffe_capture.sv b/rtl/ffe_capture.sv
    logic [RAM_ADDR_WIDTH-1:0] sample_count;
    logic [RAM_ADDR_WIDTH-1:0] sample_address;
 -  logic                      decision_active;
-+  logic                      decision_running;
-+  logic                      decision_active;   // next valid word is a record
++  logic                      record_mul;        // the word in the slot is a record
++  logic                      record_t1;
++  logic                      record_t2;
++  logic                      decision_active;   // the word in the dec slot is a record
    logic                      decision_write;
-+  logic                      decision_last;
-+  logic [7:0]                decision_stride;
-+  logic [7:0]                decision_reload;
-+  logic [7:0]                decision_skip;
    logic [RAM_ADDR_WIDTH-1:0] decision_count;
    logic [RAM_ADDR_WIDTH-1:0] decision_address;
-   logic                      delay_mul_clk;
-@@ -77,49 +87,91 @@
+@@ -77,49 +85,85 @@
      end
    end
  
@@ -80,52 +77,45 @@ diff -ru a/rtl/ffe_capture.sv b/rtl/ffe_capture.sv
 +    end else if (in_valid && sample_running) begin
 +      sample_active  <= sample_skip == 8'd1;
 +      sample_skip    <= sample_skip - 1'b1;
++    end
++  end
++
++  // RECORD FLAGS
++  // Each recorded word carries its flag along the pipeline, so the decision side writes
++  // exactly the words that the sample side wrote, whatever the stride.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      record_mul      <= 1'b0;
++      record_t1       <= 1'b0;
++      record_t2       <= 1'b0;
++      decision_active <= 1'b0;
++    end else begin
++      record_mul      <= sample_write;
++      record_t1       <= record_mul;
++      record_t2       <= record_t1;
++      decision_active <= record_t2;
      end
    end
  
    // DECISION SIDE
 -  // Counts the valid words in the dec slot from the marker, at the out edge.
-+  // Counts the records in the dec slot from the marker, at the out edge. On its marker
-+  // word it reloads from the sample side's copy, which it takes at the same edge,
-+  // because its own copy may still hold the stride of an earlier capture.
++  // Counts the records in the dec slot from the marker, at the out edge.
    assign decision_write   = dec_valid & (start_dec | decision_active);
    assign decision_address = start_dec ? '0 : decision_count;
-+  assign decision_last    = decision_address == LAST_ADDRESS;
-+  assign decision_reload  = start_dec ? sample_stride : decision_stride;
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      decision_stride <= '0;
-+    end else if (start_dec) begin
-+      decision_stride <= sample_stride;
-+    end
-+  end
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      decision_active <= 1'b0;
 -      decision_count  <= '0;
-+      decision_running <= 1'b0;
-+      decision_active  <= 1'b0;
-+      decision_skip    <= '0;
-+      decision_count   <= '0;
++      decision_count <= '0;
      end else if (decision_write) begin
 -      decision_active <= decision_address != LAST_ADDRESS;
 -      decision_count  <= decision_address + 1'b1;
-+      decision_running <= !decision_last;
-+      decision_active  <= !decision_last && decision_reload == '0;
-+      decision_skip    <= decision_reload;
-+      decision_count   <= decision_address + 1'b1;
++      decision_count <= decision_address + 1'b1;
      end else if (start_dec) begin
 -      decision_active <= 1'b1;
 -      decision_count  <= '0;
-+      decision_running <= 1'b1;
-+      decision_active  <= 1'b1;
-+      decision_skip    <= '0;
-+      decision_count   <= '0;
-+    end else if (dec_valid && decision_running) begin
-+      decision_active  <= decision_skip == 8'd1;
-+      decision_skip    <= decision_skip - 1'b1;
++      decision_count <= '0;
      end
    end
  
@@ -137,7 +127,8 @@ diff -ru a/rtl/ffe_capture.sv b/rtl/ffe_capture.sv
        busy <= 1'b0;
      end else begin
 -      busy <= start | start_in | start_mul | start_t1 | start_t2 | start_dec | decision_active | decision_write;
-+      busy <= start | start_in | start_mul | start_t1 | start_t2 | start_dec | decision_running | decision_write;
++      busy <= start | start_in | start_mul | start_t1 | start_t2 | start_dec | sample_running | record_mul | record_t1
++            | record_t2 | decision_active | decision_write;
      end
    end
  
@@ -160,15 +151,16 @@ diff -ru a/rtl/ffe_regs.sv b/rtl/ffe_regs.sv
    localparam logic [13:0] COEFF_WORD        = 14'h040;
    localparam logic [13:0] THRESHOLD_WORD    = 14'h050;
    localparam logic [13:0] LEVEL_WORD        = 14'h054;
-@@ -48,6 +50,7 @@
+@@ -48,6 +50,8 @@
    logic         write_strobe;
    logic         shadow_hit;
    logic         capture_read_hit;
 +  logic         capture_stride_hit;
++  (* keep *) logic [7:0] stride_read;
    logic         hold_off;
    logic         accept;
    logic [31:0]  read_value;
-@@ -92,14 +95,17 @@
+@@ -92,14 +96,17 @@
  
    // TRANSFER
    // The acknowledge follows the request by one cycle and lasts one cycle. Shadow writes
@@ -189,17 +181,25 @@ diff -ru a/rtl/ffe_regs.sv b/rtl/ffe_regs.sv
    assign accept   = cfg_req & ~ack_q & ~hold_off;
  
    always_ff @(posedge clk) begin
-@@ -126,6 +132,9 @@
-     if (word == CAPTURE_READ_WORD) begin
-       read_value[10:0] = {capture_read_ram, capture_read_address};
+@@ -148,11 +155,16 @@
      end
-+    if (word == CAPTURE_STRIDE_WORD) begin
-+      read_value[7:0] = capture_stride;
-+    end
-     for (int i = 0; i < CAPTURE_DATA_WORDS; i++) begin
-       if (word == CAPTURE_DATA_WORD + 14'(i)) begin
-         read_value = capture_data_q[32*i +: 32];
-@@ -251,6 +260,15 @@
+   end
+ 
++  // The stride's read data is kept as a net of its own and joins the register mux's
++  // output at the read data register, so that an ECO can add it to release 1.1's read
++  // path without rebuilding that path.
++  assign stride_read = (rst_n & accept & ~cfg_write & capture_stride_hit) ? capture_stride : '0;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       cfg_rdata <= '0;
+     end else if (accept & ~cfg_write) begin
+-      cfg_rdata <= read_value;
++      cfg_rdata <= read_value | 32'(stride_read);
+     end else begin
+       cfg_rdata <= '0;
+     end
+@@ -251,6 +263,15 @@
      end
    end
  
