@@ -12,3 +12,58 @@ eco-sources:
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCES) -p1 -f -s --no-backup-if-mismatch < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	done
+
+# ECO STAGES
+# Each stage writes one result under build/eco_capture_stride and runs again when that
+# result is missing or older than the scripts and results that it reads. The start is
+# release 1.1's final top, which make rebuilds from this checkout.
+ECO_WORK      := $(CURDIR)/build/eco_capture_stride
+ECO_SYNTH     := $(ECO_WORK)/synth
+ECO_PATCH     := $(ECO_WORK)/patch
+ECO_FLOW      := $(ECO_WORK)/flow
+ECO_RESULTS   := $(ECO_FLOW)/results/asap7/moldavite_ffe/base
+ECO_REPORTS   := $(ECO_FLOW)/reports/asap7/moldavite_ffe/base
+ECO_START     ?= $(TOP_RESULTS)/6_final.odb
+ECO_CORES     ?= 8
+ECO_NLDM      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS      := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT,$(wildcard $(ECO_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+  $(foreach vt,LVT RVT,$(wildcard $(ECO_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2*.lib)) \
+  $(TILE_VIEWS)/ffe_tile_slow.lib $(ECO_NLDM)/fakeram_256x128.lib
+ECO_SCRIPTS   := flow/moldavite_ffe
+ECO_ORFS       = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/moldavite_ffe/config.mk NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+ECO_RUN        = $(ECO_ORFS) WORK_HOME=$(ECO_FLOW) run
+
+.PHONY: eco-synth eco-patch eco-place eco-route eco
+
+# SYNTHESIS OF THE PATCHED RTL
+# The top's own synthesis, on the patched copy, in a work folder of its own.
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+$(ECO_RESULTS)/1_2_yosys.v: $(wildcard eco/capture_stride/*.patch) $(wildcard rtl/*.sv) flow/moldavite_ffe/config.mk
+	$(MAKE) --no-print-directory eco-sources
+	rm -rf $(ECO_SYNTH)
+	$(ECO_ORFS) WORK_HOME=$(ECO_SYNTH) RTL_DIR=$(CURDIR)/$(ECO_SOURCES)/rtl synth
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SYNTH)/results/asap7/moldavite_ffe/base/1_2_yosys.v $@
+
+# FUNCTIONAL PATCH
+# flow/moldavite_ffe/eco_patch.py: the changed and new registers' cones, proved by z3,
+# with the new registers made scan flops in the nearest chains of their clocks.
+eco-patch: $(ECO_PATCH)/7_1_patch.odb
+$(ECO_PATCH)/7_1_patch.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCRIPTS)/eco_patch.py $(ECO_SCRIPTS)/eco_netlist.py \
+  $(ECO_SCRIPTS)/eco_flatten.tcl
+	mkdir -p $(ECO_PATCH)
+	ECO_LIBS='$(ECO_LIBS)' ECO_SYNTH_NETLIST=$< ECO_NEW_JSON=$(ECO_PATCH)/resynthesized.json \
+	  yosys -q -c $(ECO_SCRIPTS)/eco_flatten.tcl -l $(ECO_PATCH)/flatten.log > /dev/null
+	ECO_LIBS='$(ECO_LIBS)' ECO_WORK=$(ECO_PATCH) ECO_START_ODB=$(ECO_START) ECO_NEW_JSON=$(ECO_PATCH)/resynthesized.json \
+	  ECO_PATCH_ODB=$@ ECO_PATCH_REPORT=$(ECO_PATCH)/patch.rpt \
+	  openroad -python -exit $(ECO_SCRIPTS)/eco_patch.py > $(ECO_PATCH)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCH)/patch.log; exit 1; }
+	grep -v "^new \|^changed " $(ECO_PATCH)/patch.rpt | grep -v "gates copied" || true
+
+# PLACEMENT OF THE NEW CELLS
+eco-place: $(ECO_PATCH)/7_2_place.odb
+$(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.tcl $(ECO_SCRIPTS)/eco_nets.py
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place \
+	  ECO_WORK=$(ECO_PATCH) ECO_PATCH_ODB=$< ECO_PLACE_ODB=$@
+	ECO_START_ODB=$(ECO_START) ECO_NETS_ODB=$@ ECO_NETS_FILE=$(ECO_PATCH)/place_nets.txt \
+	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
