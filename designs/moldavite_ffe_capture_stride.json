@@ -64,10 +64,9 @@
       "+test=reset_capture",
       "+test=capture",
       "+test=extremes",
-      "+test=bubbles +seed=2 +cfg_phase_ns=2.83 +cfg_period_ns=5.03",
-      "+test=core_reset +seed=3 +cfg_phase_ns=4.46",
-      "+test=reset_commit +seed=4 +cfg_phase_ns=3.91 +cfg_period_ns=4.97",
-      "+test=reset_capture +seed=5 +cfg_phase_ns=0.62 +cfg_period_ns=5.03"
+      "+test=stride_capture +seed=6 +cfg_phase_ns=3.17",
+      "+test=stride_long +seed=7 +cfg_phase_ns=1.94 +cfg_period_ns=4.97",
+      "+test=stride_reset +seed=8 +cfg_phase_ns=0.91 +cfg_period_ns=5.03"
     ]
   },
   "spec": "doc/spec.rst",

@@ -173,7 +173,7 @@ completed transfer and present the next transfer in the following cycle, or drop
 Read data on ``cfg_rdata`` is valid only in the acknowledge cycle.
 
 The port answers every address. A transfer is delayed (``cfg_ack`` held low) only in
-two cases:
+these cases:
 
 * a write to a shadow register (``COEFF``, ``THRESHOLD``, ``LEVEL``) while
   ``STATUS.COMMIT_PENDING`` is set waits until it clears;

@@ -311,8 +311,8 @@ later. A new start restarts each side when the marker reaches it, and a core res
 stops both and clears the markers.
 
 From release 1.2 the sample side decimates by the stride of ``CAPTURE_STRIDE``, and the
-decision side follows it. The sample side copies the register at S, where it is
-stable because a stride write waits while the start is pending. It keeps that copy, a
+decision side follows it. The sample side copies the register at the edge that takes
+the start, where it is stable because a stride write waits while the start is pending. It keeps that copy, a
 skip count and a running flag, and its active flag now means that the next valid word
 in its slot is a record. The flag is set one valid word ahead, so the SRAM write terms
 are those of release 1.1 (``in_valid`` and the marker or the active flag), and no new

@@ -8,12 +8,28 @@ patience = 4
 [vars]
 tile_views = "build/ffe_tile/views"
 top_results = "build/moldavite_ffe/results/asap7/moldavite_ffe/base"
-eco_results = "build/eco_capture_stride/results"
+eco_results = "build/eco_capture_stride/flow/results/asap7/moldavite_ffe/base"
 
 [files]
 synth = "$eco_results/1_2_yosys.v"
 odb = "$eco_results/6_final.odb"
 gds = "$eco_results/6_final.gds"
+
+# FROZEN START
+# The ECO starts from release 1.1's final top, which make rebuilds from this checkout.
+# Ports, pins and their order, the outline, every placed cell and the clock tree stay.
+[frozen]
+start = "$top_results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# RELEASE 1.1 SEEDS
+# The bench holds twelve runs at most: release 1.1's eight tests and the stride's three.
+# The other four runs of release 1.1, its tests again with other seeds and control
+# clock phases, run here unchanged on the same patched bench.
+[[extra_bench]]
+top = "moldavite_ffe_tb"
+files = ["build/eco/capture_stride/tb/models/fakeram_256x128.v", "build/eco/capture_stride/tb/moldavite_ffe_tb.sv"]
+plusargs = ["+test=bubbles +seed=2 +cfg_phase_ns=2.83 +cfg_period_ns=5.03", "+test=core_reset +seed=3 +cfg_phase_ns=4.46", "+test=reset_commit +seed=4 +cfg_phase_ns=3.91 +cfg_period_ns=4.97", "+test=reset_capture +seed=5 +cfg_phase_ns=0.62 +cfg_period_ns=5.03"]
 
 # The stride is held while a capture start is pending, and the core copies it only in
 # the cycle that its synchronized request takes the start.
