@@ -15,12 +15,13 @@ include $(sort $(wildcard mk/*.mk))
 # full when the step fails. A failed step stops only the steps that need its results.
 # The closing line counts the steps, with those not run among the failed. The thread
 # counts keep the steps together within about 12 of the CI machine's 15 cores: 4 for
-# the tile flow, 6 for the mutants, 2 for the tile's early run, 1 for each trial view
-# and 6 for the top's early run, which comes last. Global placement of the tile gives
+# the tile flow, 6 for the mutants, 3 for the capture stride ECO's bench and mutants, 2
+# for the tile's early run, 1 for each trial view and 6 for the top's early run, which
+# comes last. Global placement of the tile gives
 # the same database on 4 threads as on 8.
-CI_STEPS    := lock model tile-test four-state mutants-check tile-ci scan-flush-ci top-synth-early
+CI_STEPS    := lock model tile-test four-state mutants-check eco-check tile-ci scan-flush-ci top-synth-early
 CI_LOGS     := build/ci
-CI_SETTINGS := TILE_CORES=4 MUTANT_JOBS=6 TILE_EARLY_JOBS=2 TRIAL_VIEW_CORES=1 TOP_EARLY_JOBS=6
+CI_SETTINGS := TILE_CORES=4 MUTANT_JOBS=6 ECO_MUTANT_JOBS=3 TILE_EARLY_JOBS=2 TRIAL_VIEW_CORES=1 TOP_EARLY_JOBS=6
 
 ci:
 	@rm -rf $(CI_LOGS)

@@ -42,8 +42,9 @@ scan-flush-top:
 # FOUR-STATE SIMULATION OF THE TOP RTL
 # Icarus with the kit's clock gate model, since X on an enable or a missing reset shows
 # only in a four-state simulator.
-FOUR_STATE_DIR   = $(CHECKS_DIR)/four_state
-FOUR_STATE_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/moldavite_ffe.json"))["files"]))')
+FOUR_STATE_DIR    ?= $(CHECKS_DIR)/four_state
+FOUR_STATE_DESIGN ?= designs/moldavite_ffe.json
+FOUR_STATE_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOUR_STATE_DESIGN)"))["files"]))')
 FOUR_STATE_FILES = $(FOUR_STATE_RTL) tb/models/fakeram_256x128.v tests/four_state/ICGx1_ASAP7_75t_L.v \
 	$(ASAP7_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ASAP7_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	scripts/four_state.sv

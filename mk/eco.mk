@@ -13,6 +13,19 @@ eco-sources:
 	  patch -d $(ECO_SOURCES) -p1 -f -s --no-backup-if-mismatch < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	done
 
+# The ECO's bench, coverage and mutants on the patched copy, and its model tests and
+# four-state run, as CI runs them.
+ECO_MUTANT_JOBS ?=
+.PHONY: eco-check
+eco-check: eco-sources
+	cd $(ECO_SOURCES)/model && OMP_NUM_THREADS=1 PYTHONPYCACHEPREFIX=$(CURDIR)/build/eco_model_cache \
+	  python3 -m unittest test_ffe_model > $(CURDIR)/build/eco_model.log 2>&1 || { cat $(CURDIR)/build/eco_model.log; exit 1; }
+	tail -n 3 build/eco_model.log
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=designs/moldavite_ffe_capture_stride.json \
+	  FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_capture_stride
+	signoff run signoff/moldavite_ffe_capture_stride.toml --only lock,design,bench,coverage,mutants \
+	  $(addprefix -j ,$(ECO_MUTANT_JOBS)) --out $(SIGNOFF_OUT)/capture-stride-mutants
+
 # ECO STAGES
 # Each stage writes one result under build/eco_capture_stride and runs again when that
 # result is missing or older than the scripts and results that it reads. The start is
@@ -64,6 +77,56 @@ $(ECO_PATCH)/7_1_patch.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCRIPT
 eco-place: $(ECO_PATCH)/7_2_place.odb
 $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.tcl $(ECO_SCRIPTS)/eco_nets.py
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place \
-	  ECO_WORK=$(ECO_PATCH) ECO_PATCH_ODB=$< ECO_PLACE_ODB=$@
+	  ECO_PLACE_IN=$< ECO_PLACE_NEW=$(ECO_PATCH)/created.txt ECO_PLACE_OUT=$@
 	ECO_START_ODB=$(ECO_START) ECO_NETS_ODB=$@ ECO_NETS_FILE=$(ECO_PATCH)/place_nets.txt \
+	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
+
+# ROUTE OF THE TOUCHED NETS
+# flow/moldavite_ffe/eco_route_nets.tcl routes only the nets in its list, with every
+# other net held as it is. ECO_ROUTE runs it on one database, or copies the database
+# when its list is empty.
+ECO_ROUTE_CORES ?= 8
+ECO_ROUTE = if [ -s $(2) ]; then \
+	  $(ECO_RUN) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_route_nets.tcl \
+	    RUN_LOG_NAME_STEM=$(4) ECO_ROUTE_ODB=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_OUT=$(3); \
+	else cp $(1) $(3); fi
+ECO_NETS = ECO_START_ODB=$(1) ECO_NETS_ODB=$(2) ECO_NETS_FILE=$(3) \
+	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
+
+eco-route: $(ECO_PATCH)/7_3_route.odb
+$(ECO_PATCH)/7_3_route.odb: $(ECO_PATCH)/7_2_place.odb $(ECO_SCRIPTS)/eco_route_nets.tcl
+	$(call ECO_ROUTE,$<,$(ECO_PATCH)/place_nets.txt,$@,eco_route_patch)
+
+# TIMING REPAIR
+# The whole top at SS and then at FF, with the release's ECO margins
+# (flow/moldavite_ffe/eco_repair.tcl); the new buffers are placed as the patch's cells
+# were, and their nets routed.
+ECO_REPAIR = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(2) \
+	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(2).odb \
+	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(2) \
+	  ECO_PLACE_IN=$(ECO_PATCH)/repair_$(2).odb ECO_PLACE_NEW=$(ECO_PATCH)/repair_$(2).txt \
+	  ECO_PLACE_OUT=$(ECO_PATCH)/repair_$(2)_place.odb && \
+	$(call ECO_NETS,$(1),$(ECO_PATCH)/repair_$(2)_place.odb,$(ECO_PATCH)/repair_$(2)_nets.txt) && \
+	$(call ECO_ROUTE,$(ECO_PATCH)/repair_$(2)_place.odb,$(ECO_PATCH)/repair_$(2)_nets.txt,$(3),eco_route_$(2))
+
+.PHONY: eco-repair
+eco-repair: $(ECO_PATCH)/7_5_fast.odb
+$(ECO_PATCH)/7_4_slow.odb: $(ECO_PATCH)/7_3_route.odb $(ECO_SCRIPTS)/eco_repair.tcl
+	$(call ECO_REPAIR,$<,slow,$@)
+$(ECO_PATCH)/7_5_fast.odb: $(ECO_PATCH)/7_4_slow.odb
+	$(call ECO_REPAIR,$<,fast,$@)
+
+# FINISH
+# The repaired top becomes the ECO's 6_1_fill.odb, and the flow's own final report and
+# GDS merge write 6_final.* from it.
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_5_fast.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	rm -f $(ECO_RESULTS)/6_final.*
+	$(ECO_ORFS) WORK_HOME=$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+	ECO_START_ODB=$(ECO_START) ECO_NETS_ODB=$(ECO_RESULTS)/6_final.odb ECO_NETS_FILE=$(ECO_RESULTS)/changed_nets.txt \
 	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"

@@ -481,28 +481,29 @@ for key in changed + added:
 note(f"{len(created_cells)} cells created ({len(plan['flops'])} registers), {len(rewired)} pins rewired")
 
 # SWEEP
-# Gates whose outputs drive nothing are removed, repeatedly, with their nets.
+# The gates that fed only the rewired pins are removed, back from those pins, with
+# their nets. Clock tree load cells, which drive nothing by design, are not reached.
 removed = []
-while True:
-    dead = []
-    for inst in block.getInsts():
+pending = [block.findNet(item[2]) for item in rewired if item[2]]
+while pending:
+    net = pending.pop()
+    if net is None or net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+        continue
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    for inst in drivers:
         name = inst.getMaster().getName()
-        if inst.getMaster().isBlock() or is_physical(name) or name.startswith(("DFF", "SDF", "DLL", "ICG", "TIE")):
+        if inst.getMaster().isBlock() or is_physical(name) or name.startswith(("DFF", "SDF", "DLL", "ICG")):
             continue
-        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
-        if outputs and all(iterm.getNet() is None or
-                           (len([load for load in iterm.getNet().getITerms() if load.isInputSignal()]) == 0
-                            and len(iterm.getNet().getBTerms()) == 0) for iterm in outputs):
-            dead.append(inst)
-    if not dead:
-        break
-    for inst in dead:
-        nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
-        removed.append((inst.getName(), inst.getMaster().getName()))
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+        if any(other.getBTerms() or any(iterm.isInputSignal() for iterm in other.getITerms()) for other in outputs):
+            continue
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        removed.append((inst.getName(), name))
         odb.dbInst_destroy(inst)
-        for net in nets:
-            if len(net.getITerms()) == 0 and len(net.getBTerms()) == 0:
-                odb.dbNet_destroy(net)
+        for other in outputs:
+            if len(other.getITerms()) == 0:
+                odb.dbNet_destroy(other)
+        pending.extend(inputs)
 note(f"{len(removed)} dead cells removed")
 
 # START LOCATIONS
@@ -527,37 +528,9 @@ for inst in created_cells:
     inst.setPlacementStatus("PLACED")
 note(f"chains lengthened: {sorted(added_to_chain.items())}")
 
-# ROOM FOR THE NEW CELLS
-# Filler cells near each new cell are taken out, so that the legalizer finds free
-# sites there; the placement step puts back every one that no new cell covers.
-margin_x = int(env.get("ECO_ROOM_X_UM", "4")) * block.getDbUnitsPerMicron()
-margin_y = int(float(env.get("ECO_ROOM_Y_UM", "1.2")) * block.getDbUnitsPerMicron())
-bucket = 10 * block.getDbUnitsPerMicron()
-windows = {}
-for inst in created_cells:
-    x, y = inst.getLocation()
-    window = (x - margin_x, y - margin_y, x + margin_x, y + margin_y)
-    for bx in range(window[0] // bucket, window[2] // bucket + 1):
-        for by in range(window[1] // bucket, window[3] // bucket + 1):
-            windows.setdefault((bx, by), []).append(window)
-fillers = []
-for inst in list(block.getInsts()):
-    name = inst.getMaster().getName()
-    if not name.startswith("FILLER"):
-        continue
-    box = inst.getBBox()
-    for window in windows.get((box.xMin() // bucket, box.yMin() // bucket), []):
-        if box.xMax() > window[0] and box.xMin() < window[2] and box.yMax() > window[1] and box.yMin() < window[3]:
-            fillers.append((inst.getName(), name, box.xMin(), box.yMin(), inst.getOrient()))
-            odb.dbInst_destroy(inst)
-            break
-with open(os.path.join(work, "fillers.txt"), "w") as stream:
-    for filler in fillers:
-        stream.write(" ".join(str(item) for item in filler) + "\n")
 with open(os.path.join(work, "created.txt"), "w") as stream:
     for inst in created_cells:
         stream.write(inst.getName() + "\n")
-note(f"{len(fillers)} filler cells taken out around the new cells")
 
 with open(os.path.join(work, "patch.json"), "w") as stream:
     json.dump({"created": [inst.getName() for inst in created_cells],

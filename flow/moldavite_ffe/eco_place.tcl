@@ -1,17 +1,56 @@
 # PLACE THE NEW CELLS
-# Every start cell is locked while the legalizer moves the new ones, and keeps its
-# status afterwards. The filler cells that the patch took out go back where no new cell
-# stands, and only the gaps left beside new cells get new fillers.
-read_db $::env(ECO_PATCH_ODB)
+# Every other cell is locked while the legalizer moves the new ones, and keeps its
+# status afterwards. The fillers around the new cells are taken out first and go back
+# where no new cell stands, and only the gaps left beside new cells get new fillers.
+read_db $::env(ECO_PLACE_IN)
 set block [ord::get_db_block]
-set work $::env(ECO_WORK)
 
-set stream [open $work/created.txt]
+set stream [open $::env(ECO_PLACE_NEW)]
 set created [dict create]
 foreach name [split [string trim [read $stream]] "\n"] {
-  dict set created $name 1
+  if {$name ne ""} {
+    dict set created $name 1
+  }
 }
 close $stream
+puts "ECO place: [dict size $created] new cells"
+
+# ROOM
+# Fillers within a few microns of each new cell are taken out.
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {4 * $dbu}]
+set reach_y [expr {int(1.2 * $dbu)}]
+set bucket [expr {10 * $dbu}]
+set windows [dict create]
+foreach name [dict keys $created] {
+  lassign [[$block findInst $name] getLocation] x y
+  set window [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
+  for {set bx [expr {[lindex $window 0] / $bucket}]} {$bx <= [lindex $window 2] / $bucket} {incr bx} {
+    for {set by [expr {[lindex $window 1] / $bucket}]} {$by <= [lindex $window 3] / $bucket} {incr by} {
+      dict lappend windows "$bx,$by" $window
+    }
+  }
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+  if {![dict exists $windows $key]} {
+    continue
+  }
+  foreach window [dict get $windows $key] {
+    if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2]
+        && [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts "ECO place: [llength $fillers] fillers taken out around them"
 
 set saved {}
 foreach inst [$block getInsts] {
@@ -31,11 +70,10 @@ foreach name [dict keys $created] {
   set box [[$block findInst $name] getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set stream [open $work/fillers.txt]
 set restored 0
 set gap_fillers 0
-foreach line [split [string trim [read $stream]] "\n"] {
-  lassign $line name master_name x y orient
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
   set master [[ord::get_db] findMaster $master_name]
   set width [$master getWidth]
   set spans {}
@@ -74,8 +112,7 @@ foreach line [split [string trim [read $stream]] "\n"] {
     }
   }
 }
-close $stream
 puts "ECO place: $restored fillers put back, $gap_fillers one-site fillers in the gaps beside new cells"
 global_connect
 check_placement -verbose
-write_db $::env(ECO_PLACE_ODB)
+write_db $::env(ECO_PLACE_OUT)
