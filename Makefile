@@ -96,7 +96,8 @@ top-synth-early:
 
 # FULL BUILD AND SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off runs and the project's own
-# checks. The tile runs first, because the top takes its views and its sign-off report.
+# checks, then release 1.2's capture stride ECO on release 1.1's final top, with its
+# own checks and sign-off run. The tile runs first, because the top takes its views and its sign-off report.
 # Run as make -j 3 signoff: the tile's checks and sign-off then run beside the top's
 # synthesis and placement, and the top's checks, scan flush and views side by side. The
 # edges below order the targets that read another's results; they are added only for
@@ -105,12 +106,15 @@ top-synth-early:
 .PHONY: signoff views
 # Each level's full run adds its row to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
-signoff: tile-signoff scan-flush-tile four-state top-route top-checks scan-flush-top views
+signoff: tile-signoff scan-flush-tile four-state top-route top-checks scan-flush-top views eco
 	signoff run signoff/moldavite_ffe.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-top-full
+	$(MAKE) --no-print-directory -j 3 eco-signoff
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 top-stamps top-synth scan-flush-tile: tile-views
 top-checks scan-flush-top: top-route
+$(ECO_RESULTS)/1_2_yosys.v: tile-views
+$(ECO_PATCH)/7_1_patch.odb: top-route
 endif
 
 # HAND-OFF VIEWS

@@ -105,7 +105,9 @@ Open after 1.1
   level before one error compare) were not made: each needs a design review by someone
   who did not write it. The tile's flops upsized by its setup repair (0.26 mW) were not
   shielded.
-- Shift power was not measured on 1.1's databases.
+- Shift power was measured on 1.1's databases after the release: 17.24 mW for the
+  whole block at 100 MHz and TT, against 19.27 mW on 1.0's
+  (``release-1.1-shift-power``).
 
 Release 1.0
 -----------

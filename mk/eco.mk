@@ -86,9 +86,10 @@ $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.
 # other net held as it is. ECO_ROUTE runs it on one database, or copies the database
 # when its list is empty.
 ECO_ROUTE_CORES ?= 8
+ECO_ROUTE_ROUNDS ?= 4
 ECO_ROUTE = if [ -s $(2) ]; then \
 	  $(ECO_RUN) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_route_nets.tcl \
-	    RUN_LOG_NAME_STEM=$(4) ECO_ROUTE_ODB=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_OUT=$(3); \
+	    RUN_LOG_NAME_STEM=$(4) ECO_ROUTE_ODB=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_OUT=$(3) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); \
 	else cp $(1) $(3); fi
 ECO_NETS = ECO_START_ODB=$(1) ECO_NETS_ODB=$(2) ECO_NETS_FILE=$(3) \
 	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
@@ -130,3 +131,22 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_5_fast.odb
 	$(ECO_ORFS) WORK_HOME=$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	ECO_START_ODB=$(ECO_START) ECO_NETS_ODB=$(ECO_RESULTS)/6_final.odb ECO_NETS_FILE=$(ECO_RESULTS)/changed_nets.txt \
 	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
+
+# CHECKS, VIEWS AND SIGN-OFF OF THE ECO'D TOP
+# The top's own checks and scan flush, run on the ECO's results, and its hand-off views
+# in build/eco_capture_stride/flow/views.
+ECO_VIEWS := $(ECO_FLOW)/views
+
+.PHONY: eco-checks eco-scan-flush eco-views eco-signoff
+eco-checks:
+	$(MAKE) --no-print-directory top-checks TOP_RESULTS=$(ECO_RESULTS) TOP_REPORTS=$(ECO_REPORTS)
+
+eco-scan-flush:
+	$(MAKE) --no-print-directory scan-flush-top SCAN_TOP_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=build/checks_capture_stride
+
+eco-views:
+	$(MAKE) --no-print-directory top-views TOP_RESULTS=$(ECO_RESULTS) TOP_VIEWS=$(ECO_VIEWS)
+	python3 scripts/view_ports.py $(ECO_VIEWS)/moldavite_ffe.lef $(ECO_VIEWS)/moldavite_ffe.v moldavite_ffe
+
+eco-signoff: eco eco-check eco-checks eco-scan-flush eco-views
+	signoff run signoff/moldavite_ffe_capture_stride.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-capture-stride-full

@@ -412,3 +412,13 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 on sign-off's windows, both levels
      - 81,401 (die), 6,153 hold cells, 139.05 mW
+   * - ``release-1.1-shift-power``
+     - both
+     - ``make shift-power-tile shift-power-top`` on ``release-1.1k``'s databases:
+       17.24 mW in scan shift at 100 MHz for the whole block (1.0's: 19.27 mW)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -108,7 +108,7 @@ and a tile counts the same at both levels.
 | Top `clock_power_mw` | 8.46 mW | at most 5.5 mW | 3.90 mW, met | `release-1.1k` |
 | Hold buffers at the top (cells named `hold*`) | 9,156 | at most 2,500 | 6,153, missed (pending); 3,973 in a trial ECO with delay cells, which costs the sample ports setup | `release-1.1k`, `moldavite_ffe-power-2` |
 | Tile `power_mw` | 10.94 mW | at most 10.4 mW | 10.34 mW, met | `release-1.1k` |
-| Shift power at 100 MHz, whole block | not measured | measured | 19.27 mW (1.0's databases) | `release-1-rebuild` |
+| Shift power at 100 MHz, whole block | 19.27 mW (`release-1-rebuild`) | measured | 17.24 mW on 1.1's databases | `release-1.1-shift-power` |
 
 The top's power account in 1.0 is 87.51 mW for the eight tiles at their own run's
 10.94 mW, 14.10 mW for the SRAMs by their Liberty, 25.00 mW for the 5 mW a SRAM that the
