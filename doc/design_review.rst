@@ -284,3 +284,229 @@ described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
        and the limits at SS.
      - ``moldavite_ffe-clean-2``: the swap's log (+4.2 ps at FF), flat timing and
        sign-off's slack check.
+
+Release 1.2: capture stride
+---------------------------
+
+Release 1.2 adds the capture stride as an ECO on the routed release 1.1 top. We read
+the requirements, the Capture, Resets, Requests that meet and Crossings sections of
+:doc:`interface` and :doc:`spec`, and the RTL patch (``eco/capture_stride/rtl.patch``,
+applied by ``make eco-sources``) against them, working each case cycle by cycle
+through ``ffe_capture``, ``ffe_regs``, ``ffe_handshake`` and ``moldavite_ffe``. Rows
+DR-28 to DR-32 are the cases that the plan's own review named, DR-33 to DR-38 the
+faults found here, and DR-39 to DR-45 the cases that were worked through and hold.
+
+Besides reading, we ran two things. The release 1.1 bench was built with Verilator on
+the patched RTL and run with each of its tests. The patched ``ffe_capture`` was
+simulated beside release 1.1's in a throw-away testbench (400,000 cycles at 83% valid,
+random starts at least 12 cycles apart, strides 0 to 4, 7 and 255, short core resets and
+reads), which compared every output at S = 0 and, at each fall of ``busy``, all five
+SRAM images against a model that counts valid words from the marker. It found no
+difference, but it is not one of the bench runs and does not cover the control port or
+the crossing. The cell figures are those of the ECO's synthesis of the patched top
+with the flow's settings. While this section was written, the patch moved the
+read-back of ``CAPTURE_STRIDE`` after the register mux, and both forms give the same
+read data. The ECO's bench patch did not yet exist, so the runs that it must add
+are named by what they do.
+
+After the review the patch took the fix of DR-31: the decision side lost its stride
+copy, skip count and running flag, and follows a record flag that each written word
+carries down the pipeline. DR-29, DR-41 and DR-44 were worked on the reviewed form and
+hold by construction in the present one, in which the decision side writes exactly
+the words that the sample side wrote. The stride's read data became a kept net that
+joins the read data register's input, so that the ECO adds it to release 1.1's read
+path with one OR gate a bit. The "Covered by" column gives the bench runs that the
+bench patch then added (``stride_capture``, ``stride_long``, ``stride_reset``) and the
+ECO's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - ``in_valid`` to the input gate of ``u_ram_0`` is the top's worst setup path
+       (+20.7 ps at SS in release 1.1). A skip count in the SRAM write terms would add
+       gates to it.
+     - high
+     - Holds in the patch. ``sample_write``, ``sample_address``, ``decision_write``,
+       ``decision_address`` and the SRAM access, write and address terms are those of
+       release 1.1, and the skip test sits in the next state of the active flags. Note
+       that ``in_valid`` and ``sample_write`` now also steer the skip count and the
+       running flag, so both nets gain loads.
+     - ECO's setup at SS in sign-off and flat timing at SS (not yet run).
+   * - DR-29
+     - After a core reset both stride copies are 0. With S = 3, a decision side that
+       reloads from its own old copy at its marker puts word 4a-3 in SRAMs 3 and 4 beside
+       word 4a in SRAMs 0 to 2.
+     - high
+     - Holds in the patch. On ``start_dec`` the decision side reloads from
+       ``sample_stride`` and stores it, and a marker on a bubble clears the skip count
+       and sets the active flag on either side. The sample copy changes only at a take,
+       and two takes are far more than five core edges apart.
+     - Bench runs ``stride_capture`` (a restart from stride 3 to 1, the marker on a
+       valid word and on a bubble, every address of all five SRAMs compared) and
+       ``stride_reset`` (captures after a core reset).
+   * - DR-30
+     - A reroute of this top moved untouched paths by 15 to 25 ps.
+     - high
+     - The whole top is timed after the ECO's route at SS and FF with release 1.1's
+       margins, and any endpoint is repaired. See DR-35 for the route's conflict with
+       the ECO's goals.
+     - ECO's sign-off and flat timing at SS and FF (not yet run).
+   * - DR-31
+     - Five 8-bit registers are 40 flops, and most new scan hops need a hold cell. The
+       synthesis of the patched top gives 28,601 cells against 28,245 in release 1.1
+       (``ffe_capture`` 3,063 against 2,847, ``ffe_regs`` 1,253 against 1,135), with 42
+       more flops. With about one hold cell a new hop that is about 400 cells before
+       any repair of DR-30, so the ``cells_added`` goal of 400 is missed.
+     - medium
+     - Taken: the decision side drops its stride copy, skip count and running flag.
+       Instead a record bit, loaded from ``start_in | sample_active``, moves every cycle
+       with the start marker (three plain flops), and the bit at stage 5 takes the place
+       of ``decision_active`` in a write term of the release 1.1 form. ``busy`` adds
+       ``sample_running`` and the record bits in flight. This also pairs the SRAMs by
+       construction. With the read-back OR'd in at the register, the ECO's patch on
+       release 1.1's top creates 203 cells (28 registers) and removes 11.
+     - The ``cells_added`` goal of the ECO's sign-off run.
+   * - DR-32
+     - A precoding decode on the decision port would make a decision and its error sign
+       refer to different levels for the clock-recovery neighbour.
+     - medium
+     - Not built. The patch touches only ``ffe_capture``, ``ffe_regs`` and the ports
+       between them in ``moldavite_ffe``, and the slicers, ``dec`` and ``u_egress``
+       are unchanged.
+     - Release 1.1 bench runs ``workload``, ``commit`` and ``extremes`` pass on the
+       patched RTL. Sign-off's ``equiv`` and ``rtl`` on the ECO's top.
+   * - DR-33
+     - The ECO's sign-off runs the unchanged release 1.1 bench. Its ``bubbles`` test
+       writes a random word to 0x020 as an unlisted address and expects 0, and on the
+       patched RTL it reads 0x0000008e (``BENCH FAIL``), so both ``bubbles`` runs fail.
+     - medium
+     - The bench patch removes 0x020 from the unlisted addresses and checks
+       ``CAPTURE_STRIDE`` instead (bits 7 to 0 read back, bits 31 to 8 read 0, 0 after a
+       control reset, unchanged by a core reset).
+     - Bench run ``bubbles`` on the ECO's copy, which probes 0x028 in place of 0x020,
+       and ``stride_capture`` for the register's reset value and read-back.
+   * - DR-34
+     - The ECO's goals name ``cells_added``, ``cells_moved`` and ``nets_rerouted``,
+       which sign-off takes from its ``frozen`` check, but
+       ``signoff/moldavite_ffe_capture_stride.toml`` has no ``[frozen]`` table. The
+       goals have no figure and fail, and the requirement asks for that table.
+     - medium
+     - Added: ``[frozen]`` with ``start`` at release 1.1's final top and ``keep`` of
+       ports, pins, pin order, outline, placement and clock tree.
+     - Sign-off's ``frozen`` and ``goals`` checks on the ECO.
+   * - DR-35
+     - ``eco_route.tcl`` removes every signal wire when any net changed and routes the top
+       again (in ``moldavite_ffe-clean-1`` 627 nets changed and the wires of 44,580 nets
+       were removed).
+       DR-30 expects exactly that. The goal ``nets_rerouted`` of at most 1,000 then
+       cannot be met.
+     - high
+     - The ECO routes only its touched nets (``eco_route_nets.tcl``), with the guides
+       of every held net cleared, since the router lays tracks for every guided net
+       (``moldavite_ffe-eco-3``).
+     - ``nets_rerouted`` goal on the ECO.
+   * - DR-36
+     - ``make eco-sources`` copies ``model/`` unchanged, and the patch has no model part,
+       so the ECO's design description names a reference model without the stride. A
+       model test of an S = 3 capture cannot be written, and the bench has no model to
+       check strides against.
+     - medium
+     - A model patch in ``eco/capture_stride`` adds the stride to ``ffe_model.py`` with
+       tests for the marker on a valid word and on a bubble, and for back-to-back starts
+       of different strides.
+     - ``eco/capture_stride/model.patch`` and its tests, run by ``make eco-check``.
+   * - DR-37
+     - The interface says that a capture spans 256(S+1) valid words. The last record is
+       valid word 255(S+1), so at S = 3 ``CAPTURE_BUSY`` falls after the 1,021st valid
+       word. A bench written from the text would fail on correct RTL.
+     - low
+     - The interface states that the last record is valid word 255(S+1) counted from
+       the first, and that ``CAPTURE_BUSY`` falls once it is written.
+     - Interface corrected. Bench run ``stride_long`` and the model's tests check
+       ``CAPTURE_BUSY`` up to the last record.
+   * - DR-38
+     - New flops must be scan flops. The patch adds 34 core flops in ``ffe_capture`` and 8
+       control flops in ``ffe_regs``. No ECO script yet swaps them to their scan twins
+       and stitches them, and sign-off does not judge scan paths.
+     - medium
+     - The ECO makes every new register a scan flop (``SDFHx1``) and enters it in the
+       nearest chain of its clock, at most one more than its share a chain: the 8
+       control flops in chain 23, the 20 core flops 4 each in chains 17 to 20 and 22.
+     - ``make eco-scan-flush``: the flush of all 24 chains passed on the patched and
+       placed top (chains 17 to 22 of 685 to 689 flops).
+   * - DR-39
+     - Can ``CAPTURE_STRIDE`` change while the core may take a start? The stride write
+       waits while ``CAPTURE_PENDING`` is set. A start taken while a stride write waits,
+       and a retake after a core reset, all happen before the pending flag clears.
+     - high
+     - None needed. The request is high only while ``CAPTURE_PENDING`` is set. After
+       ``done`` a stride write completes two ``cfg_clk`` edges later at the earliest
+       (10 ns), while the core's synchronized request falls within about three core
+       cycles. A core reset that clears ``ack_q`` just before ``done`` lets the core take
+       again in that window, and it then reads the old, still held stride.
+     - Bench runs ``stride_capture`` (a stride write while a start is pending) and
+       ``stride_reset`` (a start pending across a core reset, with a stride write
+       waiting behind it). A core reset at each step of the handshake is not run.
+   * - DR-40
+     - A control reset during a pending start clears ``CAPTURE_STRIDE`` and
+       ``request_q`` at one ``cfg_clk`` edge, and the core can still take the start for
+       about three core cycles while the stride bits change.
+     - medium
+     - None needed, as the interface allows any stride there. Both sides still agree,
+       because the decision side copies the sample side's copy five edges later. A
+       stride written after the reset cannot meet the old request, which is gone before
+       the first transfer is acknowledged. Sign-off does not judge reset-domain
+       crossings, so the bench must.
+     - Bench run ``stride_reset`` (a control reset alone in mid-capture, and the first
+       transfer after it). A control reset at each step of a pending start is not run.
+   * - DR-41
+     - Restart while a capture runs with another stride. The sample side takes the new
+       stride at the take, five edges before the decision side sees the marker.
+     - high
+     - None needed. Until ``start_dec`` the decision side finishes the earlier capture
+       with its own copy. Every word written by the sample side before the restart is
+       ahead of the marker, so the decision side writes it too, and the pairing holds at
+       every address.
+     - Bench run ``stride_capture``. The throw-away simulation above, with restarts of
+       changing stride.
+   * - DR-42
+     - Last record at address 255 with S above 0, and the fall of ``CAPTURE_BUSY``.
+     - medium
+     - None needed. The record at 255 clears the running and active flags on both
+       sides, and ``busy`` falls one edge after the last decision write, as in release
+       1.1. ``busy`` still rises at the take, so it reads 1 no later than
+       ``CAPTURE_PENDING`` reads 0.
+     - Bench runs ``stride_long`` and ``stride_capture``.
+   * - DR-43
+     - Capture reads during a capture. ``read_blocked`` uses ``sample_write`` and
+       ``decision_write``.
+     - low
+     - None needed. Both terms are release 1.1's, and a skipped word leaves its group's
+       SRAMs free, so with ``adc_valid`` always high a read at S above 0 waits at most
+       one cycle.
+     - Bench run ``stride_long`` (reads of SRAMs 0 and 3 during a full-rate stride-1
+       burst and during a stride-255 burst).
+   * - DR-44
+     - S = 0 must be release 1.1's capture exactly.
+     - high
+     - None needed. With both copies at 0, each side's running flag equals its active
+       flag in every state, the skip branch never acts, and ``busy`` equals release
+       1.1's term.
+     - Release 1.1 bench runs ``capture`` and ``reset_capture`` pass on the patched RTL.
+       The throw-away simulation above compared every output at S = 0.
+   * - DR-45
+     - Reset values and read-back of ``CAPTURE_STRIDE``, and its write while
+       ``CAPTURE_PENDING`` is set, also across a control reset.
+     - medium
+     - None needed. The register resets to 0 with the control domain only, reads back
+       in bits 7 to 0 with zeros above, and the hold-off uses ``capture_pending``, which
+       the control reset clears together with the register, so a waiting write is then
+       accepted and loads after the reset.
+     - Bench runs ``stride_capture`` and ``stride_reset``.
