@@ -477,6 +477,17 @@ Capture and read back:
 #. Rebuild each captured word from the five SRAM words at its address, as laid out in
    :doc:`interface`.
 
+From release 1.2 a capture can span more than 256 words. Before the start, write
+``CAPTURE_STRIDE`` with S from 0 to 255, and the capture records every (S+1)-th valid
+word, 256 records over 255(S+1)+1 valid words, about 65,000 at S = 255. The stride is
+taken when the start is taken, so firmware writes it before ``CAPTURE_START`` and may
+change it for the next capture while one runs. A stride write while a start is pending
+waits for the start, so the register always reads back the stride of the next capture.
+Reads need not wait for ``CAPTURE_BUSY``: at S above 0 the SRAMs are free between
+records, so a read of an address that the capture has passed returns its record.
+Firmware that never writes the register (S = 0) sees release 1.1's capture. Release
+1.1 reads 0x020 as zero.
+
 After a core reset:
 
 #. ``CORE_RESET_FLAG`` reads 1. The active set is zero, the shadow set is kept, and a
@@ -492,11 +503,13 @@ the flag set for the last step to see.
 
 After a control reset:
 
-#. The pending flags, ``CAPTURE_READ`` and ``CAPTURE_DATA`` read 0. An operation that
-   was in progress may or may not have completed.
+#. The pending flags, ``CAPTURE_READ``, ``CAPTURE_STRIDE`` (release 1.2) and
+   ``CAPTURE_DATA`` read 0. An operation that was in progress may or may not have
+   completed.
 #. Write the whole shadow set again, since a write sequence may have been cut short,
    then commit as above.
-#. Repeat any capture start or capture read that was in progress.
+#. Repeat any capture start or capture read that was in progress, with
+   ``CAPTURE_STRIDE`` written again first in release 1.2.
 
 At power-up both sequences apply. The shadow set is undefined until firmware writes
 it, and ``CORE_RESET_FLAG`` is set by the first core reset.

@@ -83,14 +83,23 @@ $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.
 
 # ROUTE OF THE TOUCHED NETS
 # flow/moldavite_ffe/eco_route_nets.tcl routes only the nets in its list, with every
-# other net held as it is. ECO_ROUTE runs it on one database, or copies the database
-# when its list is empty.
-ECO_ROUTE_CORES ?= 8
-ECO_ROUTE_ROUNDS ?= 4
-ECO_ROUTE = if [ -s $(2) ]; then \
+# other net held as it is, for ECO_ROUTE_PASSES passes in the first round. The nets of
+# any violations left are routed again in further rounds, each in a session of its
+# own, up to ECO_ROUTE_ROUNDS rounds; a database with violations after the last one
+# stops the ECO. ECO_ROUTE copies the database when its list is empty.
+ECO_ROUTE_CORES  ?= 8
+ECO_ROUTE_ROUNDS ?= 5
+ECO_ROUTE = ( if [ ! -s $(2) ]; then cp $(1) $(3); exit 0; fi; \
+	input=$(1); nets=$(2); \
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  passes=$$([ $$round -eq 1 ] && echo 4 || echo 20); \
 	  $(ECO_RUN) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_route_nets.tcl \
-	    RUN_LOG_NAME_STEM=$(4) ECO_ROUTE_ODB=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_OUT=$(3) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); \
-	else cp $(1) $(3); fi
+	    RUN_LOG_NAME_STEM=$(4)_$$round ECO_ROUTE_STEM=$(4)_$$round ECO_ROUTE_ODB=$$input ECO_ROUTE_NETS=$$nets \
+	    ECO_ROUTE_PASSES=$$passes ECO_ROUTE_OUT=$(3).round_$$round ECO_ROUTE_AGAIN=$(3).again_$$round || exit 1; \
+	  if [ ! -s $(3).again_$$round ]; then mv $(3).round_$$round $(3); exit 0; fi; \
+	  input=$(3).round_$$round; nets=$(3).again_$$round; \
+	done; \
+	echo "ECO route: violations left after $(ECO_ROUTE_ROUNDS) rounds"; exit 1 )
 ECO_NETS = ECO_START_ODB=$(1) ECO_NETS_ODB=$(2) ECO_NETS_FILE=$(3) \
 	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
 

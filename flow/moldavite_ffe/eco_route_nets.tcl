@@ -159,59 +159,15 @@ global_route -verbose
 
 # DETAILED ROUTE
 # Shorts between listed and held nets near old pins did not mend in the later passes
-# on the release 1.1 top (6 on M2 from the 18th to the 21st). The first round
-# therefore stops after five passes, and every net of the remaining violations is
-# routed again in a further round, up to ECO_ROUTE_ROUNDS rounds in all.
+# on the release 1.1 top (6 on M2 from the 18th to the 21st). A first round therefore
+# stops after five passes, and the nets of the remaining violations are listed in
+# ECO_ROUTE_AGAIN for a further round in a new session: a third global route in one
+# session stopped with GRT-0226 and an assertion in FastRoute.
 set_thread_count $::env(NUM_CORES)
-set report $::env(REPORTS_DIR)/eco_route_nets_drc.rpt
-detailed_route -output_drc $report -droute_end_iter 4 \
+set report $::env(REPORTS_DIR)/$::env(ECO_ROUTE_STEM)_drc.rpt
+detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_PASSES) \
   -verbose 1 -drc_report_iter_step 1
 set violations [drt::detailed_route_num_drvs]
-
-set round 1
-while {$violations > 0 && $round < $::env(ECO_ROUTE_ROUNDS)} {
-  incr round
-  set again {}
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set net [$block findNet [string range $source 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set again [$net getName] $net
-      }
-    }
-  }
-  close $stream
-  puts "ECO route: $violations violations before round $round, [dict size $again] nets routed again"
-
-  dict for {name net} $again {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    grt::add_net_to_route $net
-  }
-  global_route -verbose
-
-  # The global router writes the guides of its earlier rounds again, and the detailed
-  # router would lay tracks over those nets' new wires.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $again [$net getName]]} {
-      $net clearGuides
-    }
-  }
-  set nets [dict merge $nets $again]
-  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1 -drc_report_iter_step 5
-  set violations [drt::detailed_route_num_drvs]
-}
-puts "ECO route: $violations violations after $round rounds, [dict size $nets] nets routed"
 
 set unrouted {}
 dict for {name net} $nets {
@@ -222,10 +178,33 @@ dict for {name net} $nets {
 if {[llength $unrouted] > 0} {
   error "ECO route: [llength $unrouted] listed nets have no wire, first [lindex $unrouted 0]"
 }
-if {![design_is_routed]} {
-  error "ECO route: nets left unrouted"
-}
+
+set again {}
 if {$violations > 0} {
-  error "ECO route: $violations violations at the end, see $report"
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set again [$net getName] 1
+        }
+      }
+    }
+  }
+  close $stream
+}
+set stream [open $::env(ECO_ROUTE_AGAIN) w]
+puts -nonewline $stream [join [dict keys $again] "\n"]
+close $stream
+puts "ECO route: [dict size $nets] nets routed, $violations violations left on [dict size $again] nets"
+if {$violations > 0 && [dict size $again] == 0} {
+  error "ECO route: $violations violations name no net, see $report"
+}
+if {$violations == 0 && ![design_is_routed]} {
+  error "ECO route: nets left unrouted"
 }
 write_db $::env(ECO_ROUTE_OUT)
