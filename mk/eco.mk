@@ -103,35 +103,43 @@ ECO_ROUTE = ( if [ ! -s $(2) ]; then cp $(1) $(3); exit 0; fi; \
 ECO_NETS = ECO_START_ODB=$(1) ECO_NETS_ODB=$(2) ECO_NETS_FILE=$(3) \
 	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
 
-eco-route: $(ECO_PATCH)/7_3_route.odb
-$(ECO_PATCH)/7_3_route.odb: $(ECO_PATCH)/7_2_place.odb $(ECO_SCRIPTS)/eco_route_nets.tcl
-	$(call ECO_ROUTE,$<,$(ECO_PATCH)/place_nets.txt,$@,eco_route_patch)
-
 # TIMING REPAIR
 # The whole top at SS and then at FF, with the release's ECO margins
 # (flow/moldavite_ffe/eco_repair.tcl); the new buffers are placed as the patch's cells
-# were, and their nets routed.
-ECO_REPAIR = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(2) \
-	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(2).odb \
-	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(2) \
-	  ECO_PLACE_IN=$(ECO_PATCH)/repair_$(2).odb ECO_PLACE_NEW=$(ECO_PATCH)/repair_$(2).txt \
-	  ECO_PLACE_OUT=$(ECO_PATCH)/repair_$(2)_place.odb && \
-	$(call ECO_NETS,$(1),$(ECO_PATCH)/repair_$(2)_place.odb,$(ECO_PATCH)/repair_$(2)_nets.txt) && \
-	$(call ECO_ROUTE,$(ECO_PATCH)/repair_$(2)_place.odb,$(ECO_PATCH)/repair_$(2)_nets.txt,$(3),eco_route_$(2))
+# were. The first pair of rounds runs before the route, with the new nets estimated
+# from placement, so that the route takes the hold cells of the new scan hops with the
+# patch; the second pair times the routed top and routes whatever it changes.
+ECO_REPAIR_PLACE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(4)_$(2) \
+	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(4)_$(2).odb \
+	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(4)_$(2) \
+	  ECO_PLACE_IN=$(ECO_PATCH)/repair_$(4)_$(2).odb ECO_PLACE_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_PLACE_OUT=$(3)
+ECO_REPAIR_ROUTE = $(call ECO_REPAIR_PLACE,$(1),$(2),$(ECO_PATCH)/repair_post_$(2)_place.odb,post) && \
+	$(call ECO_NETS,$(1),$(ECO_PATCH)/repair_post_$(2)_place.odb,$(ECO_PATCH)/repair_post_$(2)_nets.txt) && \
+	$(call ECO_ROUTE,$(ECO_PATCH)/repair_post_$(2)_place.odb,$(ECO_PATCH)/repair_post_$(2)_nets.txt,$(3),eco_route_$(2))
 
-.PHONY: eco-repair
-eco-repair: $(ECO_PATCH)/7_5_fast.odb
-$(ECO_PATCH)/7_4_slow.odb: $(ECO_PATCH)/7_3_route.odb $(ECO_SCRIPTS)/eco_repair.tcl
-	$(call ECO_REPAIR,$<,slow,$@)
-$(ECO_PATCH)/7_5_fast.odb: $(ECO_PATCH)/7_4_slow.odb
-	$(call ECO_REPAIR,$<,fast,$@)
+.PHONY: eco-route eco-repair
+$(ECO_PATCH)/7_3_slow.odb: $(ECO_PATCH)/7_2_place.odb $(ECO_SCRIPTS)/eco_repair.tcl
+	$(call ECO_REPAIR_PLACE,$<,slow,$@,pre)
+$(ECO_PATCH)/7_4_fast.odb: $(ECO_PATCH)/7_3_slow.odb
+	$(call ECO_REPAIR_PLACE,$<,fast,$@,pre)
+
+eco-route: $(ECO_PATCH)/7_5_route.odb
+$(ECO_PATCH)/7_5_route.odb: $(ECO_PATCH)/7_4_fast.odb $(ECO_SCRIPTS)/eco_route_nets.tcl
+	$(call ECO_NETS,$(ECO_START),$<,$(ECO_PATCH)/route_nets.txt)
+	$(call ECO_ROUTE,$<,$(ECO_PATCH)/route_nets.txt,$@,eco_route)
+
+eco-repair: $(ECO_PATCH)/7_7_fast.odb
+$(ECO_PATCH)/7_6_slow.odb: $(ECO_PATCH)/7_5_route.odb
+	$(call ECO_REPAIR_ROUTE,$<,slow,$@)
+$(ECO_PATCH)/7_7_fast.odb: $(ECO_PATCH)/7_6_slow.odb
+	$(call ECO_REPAIR_ROUTE,$<,fast,$@)
 
 # FINISH
 # The repaired top becomes the ECO's 6_1_fill.odb, and the flow's own final report and
 # GDS merge write 6_final.* from it.
 eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_5_fast.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_7_fast.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $< $(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

@@ -15,53 +15,107 @@ foreach name [split [string trim [read $stream]] "\n"] {
 close $stream
 puts "ECO place: [dict size $created] new cells"
 
-# ROOM
-# Fillers within a few microns of each new cell are taken out.
-set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {4 * $dbu}]
-set reach_y [expr {int(1.2 * $dbu)}]
-set bucket [expr {10 * $dbu}]
-set windows [dict create]
-foreach name [dict keys $created] {
-  lassign [[$block findInst $name] getLocation] x y
-  set window [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
-  for {set bx [expr {[lindex $window 0] / $bucket}]} {$bx <= [lindex $window 2] / $bucket} {incr bx} {
-    for {set by [expr {[lindex $window 1] / $bucket}]} {$by <= [lindex $window 3] / $bucket} {incr by} {
-      dict lappend windows "$bx,$by" $window
-    }
-  }
+# CELLS OFF THE ROWS
+# The repairs place a buffer between its pins, which on a net from a tile or SRAM
+# region can fall inside a macro or its halo, where no row is within the legalizer's
+# reach. Such a cell starts at the cell that drives it, or at its first placed load.
+set row_boxes {}
+foreach row [$block getRows] {
+  lappend row_boxes [$row getBBox]
 }
-set fillers {}
-foreach inst [$block getInsts] {
-  if {![string match FILLER* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
-  if {![dict exists $windows $key]} {
-    continue
-  }
-  foreach window [dict get $windows $key] {
-    if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2]
-        && [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
-      lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-      odb::dbInst_destroy $inst
+foreach name [dict keys $created] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set off_rows 1
+  foreach box $row_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set off_rows 0
       break
     }
   }
-}
-puts "ECO place: [llength $fillers] fillers taken out around them"
-
-set saved {}
-foreach inst [$block getInsts] {
-  if {![dict exists $created [$inst getName]]} {
-    lappend saved $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+  if {!$off_rows} {
+    continue
   }
+  set anchor ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && ![[$cell getMaster] isBlock] && ![dict exists $created [$cell getName]]
+          && ($anchor eq "" || [$other isOutputSignal])} {
+        set anchor $cell
+      }
+    }
+  }
+  if {$anchor eq ""} {
+    error "ECO place: $name lies off the rows and has no placed cell beside it"
+  }
+  $inst setLocation {*}[$anchor getLocation]
+  puts "ECO place: $name moved from off the rows to [$anchor getName]"
 }
-detailed_placement
-foreach {inst status} $saved {
-  $inst setPlacementStatus $status
+
+# ROOM
+# Fillers within a few microns of each new cell are taken out, and the new cells are
+# legalized with every other cell locked. Beside the SRAMs' pins that left no site for
+# four hold buffers, so the room is doubled, up to three times, until every new cell
+# finds a site.
+set dbu [$block getDbUnitsPerMicron]
+set bucket [expr {10 * $dbu}]
+set fillers {}
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  set reach_x [expr {(4 << $attempt) * $dbu}]
+  set reach_y [expr {int((1.2 * (1 << $attempt)) * $dbu)}]
+  set windows [dict create]
+  foreach name [dict keys $created] {
+    lassign [[$block findInst $name] getLocation] x y
+    set window [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
+    for {set bx [expr {[lindex $window 0] / $bucket}]} {$bx <= [lindex $window 2] / $bucket} {incr bx} {
+      for {set by [expr {[lindex $window 1] / $bucket}]} {$by <= [lindex $window 3] / $bucket} {incr by} {
+        dict lappend windows "$bx,$by" $window
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+    if {![dict exists $windows $key]} {
+      continue
+    }
+    foreach window [dict get $windows $key] {
+      if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2]
+          && [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+  puts "ECO place: [llength $fillers] fillers taken out within [expr {4 << $attempt}] um"
+
+  set saved {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $created [$inst getName]]} {
+      lappend saved $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach {inst status} $saved {
+    $inst setPlacementStatus $status
+  }
+  if {!$failed} {
+    break
+  }
+  puts "ECO place: $message"
+}
+if {$failed} {
+  error "ECO place: no legal site for every new cell"
 }
 
 # FILLERS
