@@ -109,8 +109,11 @@ ECO_NETS = ECO_START_ODB=$(1) ECO_NETS_ODB=$(2) ECO_NETS_FILE=$(3) \
 # were. The first pair of rounds runs before the route, with the new nets estimated
 # from placement, so that the route takes the hold cells of the new scan hops with the
 # patch; the second pair times the routed top and routes whatever it changes.
-ECO_REPAIR_PLACE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(4)_$(2) \
-	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(4)_$(2).odb \
+ECO_REPAIR_PLACE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(4)_$(2) \
+	  ECO_EXTRACT_ODB=$(1) ECO_EXTRACT_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef && \
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(4)_$(2) \
+	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef \
+	  ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(4)_$(2).odb \
 	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(4)_$(2) \
 	  ECO_PLACE_IN=$(ECO_PATCH)/repair_$(4)_$(2).odb ECO_PLACE_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_PLACE_OUT=$(3)
@@ -119,7 +122,7 @@ ECO_REPAIR_ROUTE = $(call ECO_REPAIR_PLACE,$(1),$(2),$(ECO_PATCH)/repair_post_$(
 	$(call ECO_ROUTE,$(ECO_PATCH)/repair_post_$(2)_place.odb,$(ECO_PATCH)/repair_post_$(2)_nets.txt,$(3),eco_route_$(2))
 
 .PHONY: eco-route eco-repair
-$(ECO_PATCH)/7_3_slow.odb: $(ECO_PATCH)/7_2_place.odb $(ECO_SCRIPTS)/eco_repair.tcl
+$(ECO_PATCH)/7_3_slow.odb: $(ECO_PATCH)/7_2_place.odb $(ECO_SCRIPTS)/eco_repair.tcl $(ECO_SCRIPTS)/eco_extract.tcl
 	$(call ECO_REPAIR_PLACE,$<,slow,$@,pre)
 $(ECO_PATCH)/7_4_fast.odb: $(ECO_PATCH)/7_3_slow.odb
 	$(call ECO_REPAIR_PLACE,$<,fast,$@,pre)

@@ -6,15 +6,11 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 # ROUTED ECO AT ONE CORNER
 # The whole top is timed, not only the touched nets, because routing moves paths that
 # the patch did not touch. Nets without wires are estimated from placement, and the
-# extracted parasitics replace the estimate on every routed net, as in the release's own
-# ECO (eco.tcl).
+# parasitics extracted from the same database (eco_extract.tcl) replace the estimate on
+# every routed net, as in the release's own ECO (eco.tcl).
 set corner $::env(ECO_CORNER)
 open_built_corner $::env(ECO_REPAIR_IN) $corner placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(ECO_REPAIR_WORK)/repair_$corner.spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(ECO_REPAIR_SPEF)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
