@@ -522,6 +522,7 @@ commit (``release-1``), and ``signoff run --release`` passes on both. ``signoff/
 lists what stays open, and ``doc/release.rst`` what limits the figures. For integration
 these matter most:
 
-- Release 1.1 (lower power) is not cut; its tile is signed off at 10.34 mW, and its top
-  has not been routed (``doc/release.rst``). The figures here are release 1.0's.
+- Release 1.1 (lower power) is cut at commit ``c16252c`` (``release-1.1k``). Figures in
+  these notes that name no run are release 1.0's. Release 1.2 (the capture stride) is
+  not cut, and its register is described here ahead of it.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

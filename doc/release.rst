@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 adds the capture stride: ``CAPTURE_STRIDE`` at 0x020, with which a capture
+records every (S+1)-th valid word (:doc:`interface`). It is made as a functional ECO on
+release 1.1's final top, which ``make signoff`` rebuilds from this checkout first.
+
+- The RTL change, the testbench runs and the model are patches in
+  ``eco/capture_stride``, applied to a copy by ``make eco-sources``. The decision side
+  follows a record flag that each written word carries, and the SRAM write terms are
+  release 1.1's. Release 1.1's bubbles run probed 0x020 as an unused address and now
+  probes 0x028. A design review by an engineer who did not write the change is rows
+  DR-28 to DR-45 of :doc:`design_review`.
+- ``make eco-check`` (in CI) runs the patched model's tests, the four-state run and
+  signoff's lock, design, bench, coverage and mutant checks on the patched copy; all
+  pass (15 bench items, 100% line and branch coverage).
+- The ECO's stages: synthesis of the patched RTL by the top's flow, the patch
+  (``eco_patch.py``: the changed registers' cones, with every reused net proved by z3),
+  placement of the new cells with every start cell locked, timing repair at SS and FF
+  before and after the route with release 1.1's ECO margins, a route of the touched
+  nets alone (``eco_route_nets.tcl``), and the flow's own finish.
+- On release-1.1k's top the patch creates 203 cells (28 scan flops) and removes 11,
+  and moves no start cell (``moldavite_ffe-eco-4``). The route's cause of failure in
+  earlier ECOs was found (``moldavite_ffe-eco-3``).
+
+Open for 1.2: the route of the ECO on a repaired patch, the repair after it, sign-off of
+the ECO'd top and the project's checks on it, its hand-off views and power, and the
+release run itself. None of release 1.2's targets has a figure yet.
+
 Release 1.1
 -----------
 

@@ -422,3 +422,23 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      -
      -
+   * - ``moldavite_ffe-eco-3``
+     - top
+     - trial ECO of 194 cells on ``release-1.1k``'s top, routed alone: cause of the
+       earlier failures found (guides on every net), 13 violations left
+     -
+     -
+     -
+     -
+     - 13 (route of the listed nets)
+     -
+   * - ``moldavite_ffe-eco-4``
+     - top
+     - capture stride ECO on ``release-1.1k``'s top: patch (203 cells added, 11
+       removed, no start cell moved), placement, repair before the route
+     - +10.0 (SS, placed patch)
+     -
+     - -9.3 (FF, placed patch, before repair)
+     -
+     -
+     - 203 cells added

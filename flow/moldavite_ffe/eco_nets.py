@@ -5,7 +5,7 @@ import odb
 # NETS TO ROUTE
 # A signal net is routed again when its pins differ from the start's, when one of its
 # cells is new, moved or resized, or when it has no wires. Every other net keeps its
-# wires.
+# wires. A net with one terminal (an unread input port) has nothing to route.
 env = os.environ
 
 
@@ -39,7 +39,7 @@ for net in current.getNets():
     name = net.getName()
     if (start_pins.get(name) != pins(net) or net.getWire() is None
             or any(iterm.getInst().getName() in changed_cells for iterm in net.getITerms())):
-        if net.getITerms() or net.getBTerms():
+        if len(net.getITerms()) + len(net.getBTerms()) >= 2:
             touched.append(name)
 with open(env["ECO_NETS_FILE"], "w") as stream:
     stream.write("\n".join(sorted(touched)) + "\n")

@@ -171,7 +171,7 @@ set violations [drt::detailed_route_num_drvs]
 
 set unrouted {}
 dict for {name net} $nets {
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted $name
   }
 }

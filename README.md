@@ -21,6 +21,19 @@ cells (17.21 mW against 17.0) and the hold cells (6,153 against 2,500). Release 
 (commit `b1781aa`, run `release-1`) stays buildable from its commit. The RTL is
 unchanged since commit `40244ea`.
 
+**Release 1.2 (capture stride) is not cut.** It adds `CAPTURE_STRIDE` (0x020), with
+which a capture of 256 records spans up to about 65,000 words, as a functional ECO on
+release 1.1's final top, as the specification asks for a late change: release 1.1's
+RTL, testbench, model and scripts are unchanged, the change is the patch set in
+`eco/capture_stride/`, and `make signoff` rebuilds release 1.1 and then runs the ECO's
+stages (`mk/eco.mk`) and its own sign-off configuration
+(`signoff/moldavite_ffe_capture_stride.toml`, with a `[frozen]` table). The patched RTL
+passes signoff's lock, design, bench, coverage and mutant checks in CI (`make
+eco-check`). On release-1.1k's top the patch creates 203 cells and removes 11 with no
+start cell moved (`moldavite_ffe-eco-4`); the route, the repair after it and sign-off of
+the ECO'd top have not yet been run to the end, so no release 1.2 figure stands yet.
+The ECO's scripts use z3 (on this machine's PATH) for their proofs.
+
 Release 1.1 changes the flow only: the tile's power recovery, the top's clock gates
 driving their flops through BUFx4 leaves, a balance built from HB4xp67 delay cells
 trimmed with BUFx2, the scan chains stitched again by clock leaf after the tree (with a
