@@ -21,6 +21,14 @@ gds = "$eco_results/6_final.gds"
 [frozen]
 start = "$top_results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The 20 new core and 8 new control registers join the clock tree as sinks. The 11
+# gates that fed only the old next state of sample_active, decision_active, busy and
+# ack_q have no load after the patch and are removed; eco_patch.py lists them in
+# build/eco_capture_stride/patch/patch.json.
+except = ["u_capture.record_*", "u_capture.sample_running*", "u_capture.sample_skip*", "u_capture.sample_stride*",
+  "u_regs.capture_stride*", "u_regs._1718_", "u_regs._1719_", "u_regs._1720_", "u_regs._1721_", "u_regs._1722_",
+  "u_regs._1723_", "u_capture._3608_", "u_capture._3617_", "u_capture._3621_", "u_capture._3622_", "u_capture._3623_"]
+reason = "new registers of the stride are new clock sinks; gates of the replaced next-state cones are swept as dead"
 
 # RELEASE 1.1 SEEDS
 # The bench holds twelve runs at most: release 1.1's eight tests and the stride's three.
