@@ -134,7 +134,8 @@ buffers 1.90 mW. The goals of 1.1 stand in `signoff/moldavite_ffe.toml` and
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD
 and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The test command is
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, `patch`, and z3 for the
+capture stride ECO's proofs. The test command is
 
     make ci
 
@@ -142,7 +143,8 @@ which CI runs through `.ci/run`. It checks the lock of the specification's limit
 runs the reference model's tests, the tile's unit test and the four-state run, runs
 sign-off's design, bench, coverage and mutant checks on both levels, takes the tile
 through global placement with the flow's own checks, a scan flush and the flush on a bad netlist, and runs
-sign-off's early checks on both levels (the top on its synthesized netlist). The steps
+sign-off's early checks on both levels (the top on its synthesized netlist), and runs
+the capture stride ECO's checks on its patched copy (`make eco-check`). The steps
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
@@ -176,7 +178,10 @@ route, so that it can be taken up again at the ECO.
 | `make top-grt`, `make top-route` | Top clock tree, global route, then detailed route, the ECO, the threshold swap stage and GDS |
 | `make top-checks`, `make top-checks-bad` | Flat timing and clock, feeder fanout, SLVT share, channels and floorplan of the routed top; each again on a bad copy, where it must fail |
 | `make scan-flush-top` | Shift through the 24 top chains in Icarus, the tiles by their netlist |
-| `make signoff` | Both levels from a clean checkout to GDS, sign-off and the project's checks |
+| `make signoff` | Both levels from a clean checkout to GDS, sign-off and the project's checks, then the capture stride ECO with its own checks and sign-off |
+| `make eco-sources`, `make eco-check` | The patched copy of the RTL, testbench and model for the capture stride (`eco/capture_stride/`), and its model tests, four-state run and sign-off's RTL-level checks |
+| `make eco-place`, `make eco-route`, `make eco` | The ECO on release 1.1's final top: synthesis of the patch, the patch and its placement, repair and route of the touched nets, finish and GDS in `build/eco_capture_stride` |
+| `make eco-checks`, `make eco-scan-flush`, `make eco-views`, `make eco-signoff` | The top's checks, scan flush, hand-off views and sign-off on the ECO'd top |
 | `make power-breakdown-tile`, `make power-breakdown-top` | Each level's sign-off power by unit and class, with the cell count of each class (hold buffers among them) |
 | `make shift-power-tile`, `make shift-power-top` | Power in scan shift at 100 MHz and TT, from a netlist simulation of random shifting |
 | `make power-checks-bad`, `make scan-reorder-bad`, `make scan-flush-bad` | The power scripts, the top's scan reorder (a forked chain, mixed clocks, a moved data load) and the scan flush (a flop's scan enable tied low), each on a bad input, where it must fail; the reorder also on its own database, where it must pass |
