@@ -434,11 +434,13 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
    * - ``moldavite_ffe-eco-4``
      - top
-     - capture stride ECO on ``release-1.1k``'s top: patch (203 cells added, 11
-       removed, no start cell moved), placement, repair before the route
-     - +10.0 (SS, placed patch)
+     - capture stride ECO on ``release-1.1k``'s top: patch (203 cells created, 11
+       removed, no start cell moved), repair before the route, route of 367 nets alone
+       in two rounds; frozen and equiv pass (226 cells added, 371 nets rerouted); the
+       repair after the route stopped (RSZ-0074)
+     - -2.6 (SS, routed ECO, before repair)
      -
-     - -9.3 (FF, placed patch, before repair)
+     - +7.9 (SS, routed ECO)
      -
-     -
-     - 203 cells added
+     - 0 (route of the touched nets)
+     - 226 cells added

@@ -122,15 +122,72 @@ Route
 
 See ``moldavite_ffe-eco-3`` for the method. On the repaired patch, 341 nets were listed
 (nets with one terminal, such as the unread ``cfg_addr[0]``, have nothing to route)
-and 14 held nets that cross a new cell's pins were added.
+and 14 held nets that cross a new cell's pins were added. Each round runs in a session
+of its own::
+
+   round 1: ECO route: 355 nets to route, 40313 nets held
+            [INFO DRT-0199]   Number of violations = 927.   (first pass, then 64, 35, 14, 10)
+            ECO route: 355 nets routed, 10 violations left on 12 nets
+   round 2: ECO route: 12 nets to route, 40656 nets held
+            [INFO DRT-0199]   Number of violations = 56.  (then ... 1, 0)
+            ECO route: 12 nets routed, 0 violations left on 0 nets
+
+The route of the touched nets alone thus came out clean in two rounds, about 35 minutes
+on 8 threads beside CI. Sign-off's ``frozen`` and ``equiv`` checks on the routed
+database::
+
+   PASS  equiv        6 of 6 items passed, 50 s
+   PASS  frozen       7 of 7 items passed, 90 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO target
+     - Routed ECO (``7_5_route.odb``)
+   * - ``cells_added``
+     - at most 400
+     - 226
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_removed``
+     -
+     - 11 (listed under ``[frozen]`` ``except``)
+   * - ``nets_rerouted``
+     - at most 1,000
+     - 371
+
+Timing after the route
+----------------------
+
+The repair after the route timed the whole top at SS on extracted wires::
+
+   ECO repair at slow: setup WNS -2.6 ps, hold WNS 7.9 ps, 0 slew and 0 capacitance violations
+   u_ram_0/u_input_gate/u_icg_16/ENA (ICGx4_ASAP7_75t_L) 1324.51 1327.08   -2.57 (VIOLATED)
+
+This is the path that the plan's review named first (DR-28): the new sample side reads
+``in_valid``, and the patch's loads on that net slow the top's slowest path, to
+``u_ram_0``'s input gates, by a few picoseconds. The write terms themselves are
+unchanged. Nine endpoints missed at SS. The repair, which may only add buffers there
+(for example to take the new loads off the critical branch), stopped at once::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_ingress/_899_/Y' and net 'in_valid' at grid (85215, 254505): found route to 1 pins, expected 3
+
+because the route step had cleared the guides of every held net, ``in_valid`` among
+them, and the repair had started an incremental global route. The repair now estimates
+new and changed nets from placement and uses no global route; it was started again from
+the routed database when this record was written.
 
 Not yet run
 -----------
 
-The route's result, the repair after the route, the finish, sign-off of the ECO'd top,
-the project's flat timing, clock, fanout, Vt, channel and floorplan checks on it, its
-hand-off views and its power were not yet reached in this trial; the figures of the
-targets for release 1.2 are therefore not known. The RTL, bench, coverage and mutants
-of the patched copy pass (``make eco-check``, and ``signoff --only
-lock,design,bench,coverage,mutants``: 15 of 15 bench items, line and branch coverage
-100%, 30 of 30 and 20 of 20 mutants caught), as does the four-state run.
+The repair after the route at SS and FF, its route, the finish, sign-off of the ECO'd
+top as a whole, the project's flat timing, clock, fanout, Vt, channel and floorplan
+checks on it, its scan flush after the route, its hand-off views and its power were
+not reached in this trial; setup at SS (-2.6 ps before the repair) and hold at FF after
+the route, and the power target of 139.5 mW, therefore have no figure yet. The RTL,
+bench, coverage and mutants of the patched copy pass (``make eco-check``, and
+``signoff --only lock,design,bench,coverage,mutants``: 15 of 15 bench items, line and
+branch coverage 100%, 30 of 30 and 20 of 20 mutants caught), as does the four-state
+run.

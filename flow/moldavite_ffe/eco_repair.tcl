@@ -11,7 +11,6 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 set corner $::env(ECO_CORNER)
 open_built_corner $::env(ECO_REPAIR_IN) $corner placement
 read_spef $::env(ECO_REPAIR_SPEF)
-source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -40,8 +39,10 @@ foreach inst [$block getInsts] {
 set slew_misses [expr {$corner eq "slow" && ($slews > 0 || $caps > 0)}]
 set setup_misses [expr {$corner eq "slow" && $setup_wns < 0}]
 set hold_misses [expr {$hold_wns < 0}]
+# The repairs estimate new and changed nets from placement. Global routes are not
+# used: the route of the touched nets clears the guides of every held net, and a
+# buffer on such a net (in_valid, at SS after the route) then stopped with RSZ-0074.
 if {$slew_misses || $setup_misses || $hold_misses} {
-  global_route -start_incremental
   if {$slew_misses} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint -verbose
@@ -58,7 +59,6 @@ if {$slew_misses || $setup_misses || $hold_misses} {
     set hold_margin [select_hold_endpoints $::env(ECO_HOLD_SELECT) $::env(ECO_HOLD_MARGIN)]
     with_hold_repair {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose}
   }
-  global_route -end_incremental
 }
 
 # NEW CELLS
