@@ -22,13 +22,17 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
   placement of the new cells with every start cell locked, timing repair at SS and FF
   before and after the route with release 1.1's ECO margins, a route of the touched
   nets alone (``eco_route_nets.tcl``), and the flow's own finish.
-- On release-1.1k's top the patch creates 203 cells (28 scan flops) and removes 11,
-  and moves no start cell (``moldavite_ffe-eco-4``). The route's cause of failure in
-  earlier ECOs was found (``moldavite_ffe-eco-3``).
+- On release-1.1k's top the patch creates 203 cells (28 scan flops) and removes 11.
+  The router's failure in earlier ECOs was traced to the guides that the database
+  keeps for every net (``moldavite_ffe-eco-3``); with them cleared on held nets, the
+  367 touched nets routed alone without a violation in two rounds. Sign-off's frozen
+  and equiv checks pass on the routed ECO, with 226 cells added, none moved and 371
+  nets rerouted (``moldavite_ffe-eco-4``).
 
-Open for 1.2: the route of the ECO on a repaired patch, the repair after it, sign-off of
-the ECO'd top and the project's checks on it, its hand-off views and power, and the
-release run itself. None of release 1.2's targets has a figure yet.
+Open for 1.2: setup at SS after the route (-2.6 ps at ``u_ram_0``'s input gates, where
+the new logic loads ``in_valid``) and the repair after the route, sign-off of the ECO'd
+top as a whole and the project's checks on it, its hand-off views and power, and the
+release run itself. The timing and power targets of release 1.2 have no figure yet.
 
 Release 1.1
 -----------

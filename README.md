@@ -29,9 +29,14 @@ RTL, testbench, model and scripts are unchanged, the change is the patch set in
 stages (`mk/eco.mk`) and its own sign-off configuration
 (`signoff/moldavite_ffe_capture_stride.toml`, with a `[frozen]` table). The patched RTL
 passes signoff's lock, design, bench, coverage and mutant checks in CI (`make
-eco-check`). On release-1.1k's top the patch creates 203 cells and removes 11 with no
-start cell moved (`moldavite_ffe-eco-4`); the route, the repair after it and sign-off of
-the ECO'd top have not yet been run to the end, so no release 1.2 figure stands yet.
+eco-check`). On release-1.1k's top the patch creates 203 cells and removes 11, the
+touched nets were routed alone without a violation, and sign-off's frozen and equiv
+checks pass on the routed ECO: 226 cells added against at most 400, no start cell
+moved, 371 nets rerouted against at most 1,000 (`moldavite_ffe-eco-4`). Setup at SS
+then read -2.6 ps at `u_ram_0`'s input gates, since the new logic loads `in_valid`; the
+repair after the route, sign-off of the ECO'd top as a whole and the release run have
+not been run to the end, so release 1.2 is not signed off and its timing and power
+targets have no figure yet.
 The ECO's scripts use z3 (on this machine's PATH) for their proofs.
 
 Release 1.1 changes the flow only: the tile's power recovery, the top's clock gates
