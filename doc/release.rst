@@ -30,7 +30,8 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
   nets rerouted (``moldavite_ffe-eco-4``).
 
 Open for 1.2: setup at SS after the route (-2.6 ps at ``u_ram_0``'s input gates, where
-the new logic loads ``in_valid``) and the repair after the route, sign-off of the ECO'd
+the new logic loads ``in_valid``) and the repair after the route, which stops in the
+resizer on held nets without guides, sign-off of the ECO'd
 top as a whole and the project's checks on it, its hand-off views and power, and the
 release run itself. The timing and power targets of release 1.2 have no figure yet.
 

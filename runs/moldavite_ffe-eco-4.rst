@@ -175,9 +175,21 @@ unchanged. Nine endpoints missed at SS. The repair, which may only add buffers t
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_ingress/_899_/Y' and net 'in_valid' at grid (85215, 254505): found route to 1 pins, expected 3
 
 because the route step had cleared the guides of every held net, ``in_valid`` among
-them, and the repair had started an incremental global route. The repair now estimates
-new and changed nets from placement and uses no global route; it was started again from
-the routed database when this record was written.
+them, and the repair had started an incremental global route. The repair was changed
+to use no global route and started again from the routed database. It then stopped in
+its first move with a crash in the same place, reached from the setup repair's
+rebuffering::
+
+   2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*) in /usr/local/bin/openroad.bin
+   3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
+   6# rsz::BufferMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+So the resizer builds its buffer trees from global routes whenever the database holds
+any, and on this database those of the held nets are gone. The next attempt is to give
+the repair the guides of the start for the held nets (a copy of the database before
+the route, with the routed nets' guides), or to take the new loads off ``in_valid``'s
+critical branch by a buffer that the ECO places itself, as its patch step places the
+new cells.
 
 Not yet run
 -----------
