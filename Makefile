@@ -5,7 +5,10 @@ SIGNOFF_OUT := build/signoff-runs
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
-include $(sort $(wildcard mk/*.mk))
+# The ECO's stages name the tile's views and the top's results in their prerequisites,
+# which make expands as it reads them: the two flows' files come first.
+include mk/flow_tile.mk mk/flow_top.mk
+include $(filter-out mk/flow_tile.mk mk/flow_top.mk,$(sort $(wildcard mk/*.mk)))
 
 # SIGN-OFF CONFIGURATION
 .PHONY: ci lock design-check bench-check mutants-check top-synth-early
@@ -114,7 +117,7 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 top-stamps top-synth scan-flush-tile: tile-views
 top-checks scan-flush-top: top-route
 $(ECO_RESULTS)/1_2_yosys.v: tile-views
-$(ECO_PATCH)/7_1_patch.odb: top-route
+$(ECO_START): | top-route
 endif
 
 # HAND-OFF VIEWS

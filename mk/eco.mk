@@ -59,6 +59,11 @@ $(ECO_RESULTS)/1_2_yosys.v: $(wildcard eco/capture_stride/*.patch) $(wildcard rt
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SYNTH)/results/asap7/moldavite_ffe/base/1_2_yosys.v $@
 
+# The start is the top's final database, which make signoff routes first; made alone,
+# the ECO stops here when it is missing.
+$(ECO_START):
+	@test -f $@ || { echo "eco: no start database $@, make top-route first"; exit 1; }
+
 # FUNCTIONAL PATCH
 # flow/moldavite_ffe/eco_patch.py: the changed and new registers' cones, proved by z3,
 # with the new registers made scan flops in the nearest chains of their clocks.
