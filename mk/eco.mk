@@ -114,10 +114,15 @@ ECO_NETS = ECO_START_ODB=$(1) ECO_NETS_ODB=$(2) ECO_NETS_FILE=$(3) \
 # were. The first pair of rounds runs before the route, with the new nets estimated
 # from placement, so that the route takes the hold cells of the new scan hops with the
 # patch; the second pair times the routed top and routes whatever it changes.
+# Setup is repaired only where the corner misses, up to ECO_PATCH_SETUP_MARGIN ps: the
+# release's own margin (ECO_SETUP_MARGIN, 30 ps) lies above the start's worst slack at
+# SS (+20.7 ps), and the repair would then buffer paths that the patch never touched.
+ECO_PATCH_SETUP_MARGIN ?= 5
 ECO_REPAIR_PLACE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(4)_$(2) \
 	  ECO_EXTRACT_ODB=$(1) ECO_EXTRACT_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(4)_$(2) \
 	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef \
+	  ECO_REPAIR_GROUTE=$(if $(filter post,$(4)),1,0) ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) \
 	  ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(4)_$(2).odb \
 	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(4)_$(2) \

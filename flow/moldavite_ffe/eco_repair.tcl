@@ -39,17 +39,27 @@ foreach inst [$block getInsts] {
 set slew_misses [expr {$corner eq "slow" && ($slews > 0 || $caps > 0)}]
 set setup_misses [expr {$corner eq "slow" && $setup_wns < 0}]
 set hold_misses [expr {$hold_wns < 0}]
-# The repairs estimate new and changed nets from placement. Global routes are not
-# used: the route of the touched nets clears the guides of every held net, and a
-# buffer on such a net (in_valid, at SS after the route) then stopped with RSZ-0074.
+# After the route, read_spef makes the resizer build its buffer trees from global
+# routes, and the route of the touched nets keeps guides only for the nets of its last
+# round: a buffer on in_valid then stopped with RSZ-0074 in an incremental global
+# route, and without one in GlobalRouter::getPinGridPositions (moldavite_ffe-eco-4).
+# With ECO_REPAIR_GROUTE = 1 the session therefore first routes every net globally,
+# which writes guides only (the wires stay), and the repairs run inside an
+# incremental global route, as in the release's own ECO (eco.tcl).
+set groute [expr {[info exists ::env(ECO_REPAIR_GROUTE)] && $::env(ECO_REPAIR_GROUTE)}]
 if {$slew_misses || $setup_misses || $hold_misses} {
+  if {$groute} {
+    source $::env(FASTROUTE_TCL)
+    global_route
+    global_route -start_incremental
+  }
   if {$slew_misses} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint -verbose
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup_misses} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence buffer -match_cell_footprint -verbose
+    repair_timing -setup -setup_margin $::env(ECO_PATCH_SETUP_MARGIN) -sequence buffer -match_cell_footprint -verbose
   }
   if {$hold_misses} {
     if {$corner eq "fast"} {
@@ -58,6 +68,9 @@ if {$slew_misses || $setup_misses || $hold_misses} {
     }
     set hold_margin [select_hold_endpoints $::env(ECO_HOLD_SELECT) $::env(ECO_HOLD_MARGIN)]
     with_hold_repair {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose}
+  }
+  if {$groute} {
+    global_route -end_incremental
   }
 }
 
