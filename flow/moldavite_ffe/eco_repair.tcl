@@ -44,13 +44,14 @@ set hold_misses [expr {$hold_wns < 0}]
 # round: a buffer on in_valid then stopped with RSZ-0074 in an incremental global
 # route, and without one in GlobalRouter::getPinGridPositions (moldavite_ffe-eco-4).
 # With ECO_REPAIR_GROUTE = 1 the session therefore first routes every net globally,
-# which writes guides only (the wires stay), and the repairs run inside an
+# which writes guides only (the wires stay; overflow is allowed, since the guides serve
+# only the estimates of changed nets), and the repairs run inside an
 # incremental global route, as in the release's own ECO (eco.tcl).
 set groute [expr {[info exists ::env(ECO_REPAIR_GROUTE)] && $::env(ECO_REPAIR_GROUTE)}]
 if {$slew_misses || $setup_misses || $hold_misses} {
   if {$groute} {
     source $::env(FASTROUTE_TCL)
-    global_route
+    global_route -allow_congestion
     global_route -start_incremental
   }
   if {$slew_misses} {
