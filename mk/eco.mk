@@ -122,14 +122,14 @@ ECO_REPAIR_PLACE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_extract.tc
 	  ECO_EXTRACT_ODB=$(1) ECO_EXTRACT_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(4)_$(2) \
 	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef \
-	  ECO_REPAIR_GROUTE=$(if $(filter post,$(4)),1,0) ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) \
+	  ECO_REPAIR_GROUTE=$(if $(filter pre,$(4)),0,1) ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) \
 	  ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(4)_$(2).odb \
 	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(4)_$(2) \
 	  ECO_PLACE_IN=$(ECO_PATCH)/repair_$(4)_$(2).odb ECO_PLACE_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_PLACE_OUT=$(3)
-ECO_REPAIR_ROUTE = $(call ECO_REPAIR_PLACE,$(1),$(2),$(ECO_PATCH)/repair_post_$(2)_place.odb,post) && \
-	$(call ECO_NETS,$(1),$(ECO_PATCH)/repair_post_$(2)_place.odb,$(ECO_PATCH)/repair_post_$(2)_nets.txt) && \
-	$(call ECO_ROUTE,$(ECO_PATCH)/repair_post_$(2)_place.odb,$(ECO_PATCH)/repair_post_$(2)_nets.txt,$(3),eco_route_$(2))
+ECO_REPAIR_ROUTE = $(call ECO_REPAIR_PLACE,$(1),$(2),$(ECO_PATCH)/repair_$(4)_$(2)_place.odb,$(4)) && \
+	$(call ECO_NETS,$(1),$(ECO_PATCH)/repair_$(4)_$(2)_place.odb,$(ECO_PATCH)/repair_$(4)_$(2)_nets.txt) && \
+	$(call ECO_ROUTE,$(ECO_PATCH)/repair_$(4)_$(2)_place.odb,$(ECO_PATCH)/repair_$(4)_$(2)_nets.txt,$(3),eco_route_$(4)_$(2))
 
 .PHONY: eco-route eco-repair
 $(ECO_PATCH)/7_3_slow.odb: $(ECO_PATCH)/7_2_place.odb $(ECO_SCRIPTS)/eco_repair.tcl $(ECO_SCRIPTS)/eco_extract.tcl
@@ -142,17 +142,22 @@ $(ECO_PATCH)/7_5_route.odb: $(ECO_PATCH)/7_4_fast.odb $(ECO_SCRIPTS)/eco_route_n
 	$(call ECO_NETS,$(ECO_START),$<,$(ECO_PATCH)/route_nets.txt)
 	$(call ECO_ROUTE,$<,$(ECO_PATCH)/route_nets.txt,$@,eco_route)
 
-eco-repair: $(ECO_PATCH)/7_7_fast.odb
+# The round at FF reroutes the nets of its hold cells and the held nets that cross
+# them, so a last round at SS times the top again; where nothing misses, it routes
+# nothing and copies its input.
+eco-repair: $(ECO_PATCH)/7_8_slow.odb
 $(ECO_PATCH)/7_6_slow.odb: $(ECO_PATCH)/7_5_route.odb
-	$(call ECO_REPAIR_ROUTE,$<,slow,$@)
+	$(call ECO_REPAIR_ROUTE,$<,slow,$@,post)
 $(ECO_PATCH)/7_7_fast.odb: $(ECO_PATCH)/7_6_slow.odb
-	$(call ECO_REPAIR_ROUTE,$<,fast,$@)
+	$(call ECO_REPAIR_ROUTE,$<,fast,$@,post)
+$(ECO_PATCH)/7_8_slow.odb: $(ECO_PATCH)/7_7_fast.odb
+	$(call ECO_REPAIR_ROUTE,$<,slow,$@,last)
 
 # FINISH
 # The repaired top becomes the ECO's 6_1_fill.odb, and the flow's own final report and
 # GDS merge write 6_final.* from it.
 eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_7_fast.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_8_slow.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $< $(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
