@@ -91,10 +91,10 @@ $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.
 # other net held as it is, for ECO_ROUTE_PASSES passes in the first round. The nets of
 # any violations left are routed again in further rounds, each in a session of its
 # own, up to ECO_ROUTE_ROUNDS rounds; a database with violations after the last one
-# stops the ECO. ECO_ROUTE copies the database when its list is empty.
+# stops the ECO. ECO_ROUTE copies the database when its list names no net.
 ECO_ROUTE_CORES  ?= 8
 ECO_ROUTE_ROUNDS ?= 5
-ECO_ROUTE = ( if [ ! -s $(2) ]; then cp $(1) $(3); exit 0; fi; \
+ECO_ROUTE = ( if ! grep -q . $(2); then cp $(1) $(3); exit 0; fi; \
 	input=$(1); nets=$(2); \
 	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	  passes=$$([ $$round -eq 1 ] && echo 4 || echo 20); \

@@ -35,9 +35,11 @@ foreach inst [$block getInsts] {
 # The release's ECO margins: setup and slew at SS with 30 ps and 30%, hold at FF at
 # the endpoints under 5 ps, to 15 ps, with the SRAM and port hold uncertainties.
 # Each repair runs only where this corner misses its own check: slew and capacitance
-# and setup at SS, hold at either corner.
+# at SS, setup at SS below ECO_PATCH_SETUP_MARGIN (the start's own worst slack in this
+# session is +10.0 ps, so only paths that the ECO slowed fall under it), and hold at
+# either corner.
 set slew_misses [expr {$corner eq "slow" && ($slews > 0 || $caps > 0)}]
-set setup_misses [expr {$corner eq "slow" && $setup_wns < 0}]
+set setup_misses [expr {$corner eq "slow" && $setup_wns < $::env(ECO_PATCH_SETUP_MARGIN)}]
 set hold_misses [expr {$hold_wns < 0}]
 # After the route, read_spef makes the resizer build its buffer trees from global
 # routes, and the route of the touched nets keeps guides only for the nets of its last
