@@ -118,11 +118,13 @@ ECO_NETS = ECO_START_ODB=$(1) ECO_NETS_ODB=$(2) ECO_NETS_FILE=$(3) \
 # release's own margin (ECO_SETUP_MARGIN, 30 ps) lies above the start's worst slack at
 # SS (+20.7 ps), and the repair would then buffer paths that the patch never touched.
 ECO_PATCH_SETUP_MARGIN ?= 5
+# There the new loads of a start net on such a path move behind one buffer of this cell.
+ECO_ISOLATE_CELL ?= BUFx2_ASAP7_75t_L
 ECO_REPAIR_PLACE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_$(4)_$(2) \
 	  ECO_EXTRACT_ODB=$(1) ECO_EXTRACT_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(4)_$(2) \
 	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef \
-	  ECO_REPAIR_GROUTE=$(if $(filter pre,$(4)),0,1) ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) \
+	  ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_NAME_PREFIX=eco_capture_stride \
 	  ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(4)_$(2).odb \
 	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(4)_$(2) \

@@ -41,28 +41,98 @@ foreach inst [$block getInsts] {
 set slew_misses [expr {$corner eq "slow" && ($slews > 0 || $caps > 0)}]
 set setup_misses [expr {$corner eq "slow" && $setup_wns < $::env(ECO_PATCH_SETUP_MARGIN)}]
 set hold_misses [expr {$hold_wns < 0}]
-# After the route, read_spef makes the resizer build its buffer trees from global
-# routes, and the route of the touched nets keeps guides only for the nets of its last
-# round: a buffer on in_valid then stopped with RSZ-0074 in an incremental global
-# route, and without one in GlobalRouter::getPinGridPositions (moldavite_ffe-eco-4).
-# With ECO_REPAIR_GROUTE = 1 the session therefore first routes every net globally,
-# which writes guides only (the wires stay; overflow is allowed, since the guides serve
-# only the estimates of changed nets), and the repairs run inside an
-# incremental global route, as in the release's own ECO (eco.tcl).
-set groute [expr {[info exists ::env(ECO_REPAIR_GROUTE)] && $::env(ECO_REPAIR_GROUTE)}]
-if {$slew_misses || $setup_misses || $hold_misses} {
-  if {$groute} {
-    source $::env(FASTROUTE_TCL)
-    global_route -allow_congestion
-    global_route -start_incremental
+# SETUP: NEW LOADS OFF SLOW PATHS
+# The patch's new cells load start nets, and on the routed patch the new sample side's
+# loads on in_valid's branch (place9216) slowed the top's slowest path, to u_ram_0's
+# input gates, by up to 23 ps (moldavite_ffe-eco-4). The resizer cannot rebuffer on
+# this database: with the parasitics read from SPEF it builds its buffer trees from
+# global routes, and those of the held nets are gone, which stopped it with RSZ-0074,
+# also after a fresh global route of every net (moldavite_ffe-eco-5). Each start net on
+# a path under ECO_PATCH_SETUP_MARGIN that drives new cells of the patch therefore
+# hands those loads to one new buffer (ECO_ISOLATE_CELL) at their centre, so that the
+# slow path sees one input pin in place of them.
+proc isolate_new_loads {block margin} {
+  set created {}
+  set stream [open [file join $::env(ECO_REPAIR_WORK) created.txt]]
+  foreach name [split [read $stream] "\n"] {
+    if {$name ne ""} {
+      dict set created $name 1
+    }
   }
+  close $stream
+  set master [[ord::get_db] findMaster $::env(ECO_ISOLATE_CELL)]
+  if {$master eq "NULL"} {
+    error "ECO repair: no cell $::env(ECO_ISOLATE_CELL)"
+  }
+  set prefix $::env(ECO_NAME_PREFIX)
+  set done {}
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set sta_net [get_nets -of_objects $pin]
+      if {$sta_net eq ""} {
+        continue
+      }
+      set net [$block findNet [get_full_name $sta_net]]
+      if {$net eq "NULL" || [dict exists $done [$net getName]]} {
+        continue
+      }
+      dict set done [$net getName] 1
+      set new_loads {}
+      set driver_new 0
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal]} {
+          set driver_new [dict exists $created $inst_name]
+        } elseif {[$iterm isInputSignal] && [dict exists $created $inst_name]} {
+          lappend new_loads $iterm
+        }
+      }
+      if {$driver_new || [llength $new_loads] == 0
+          || [llength $new_loads] == [llength [$net getITerms]] - 1} {
+        continue
+      }
+      incr count
+      set index 1
+      while {[$block findInst ${prefix}_iso_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master ${prefix}_iso_$index]
+      set output [odb::dbNet_create $block ${prefix}_iso_net_$index]
+      set x 0
+      set y 0
+      foreach iterm $new_loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {$x / [llength $new_loads]}] [expr {$y / [llength $new_loads]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      puts "ECO repair: [llength $new_loads] new loads of [$net getName] behind [$buffer getName]"
+    }
+  }
+  return $count
+}
+
+if {$slew_misses || $setup_misses || $hold_misses} {
   if {$slew_misses} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint -verbose
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup_misses} {
-    repair_timing -setup -setup_margin $::env(ECO_PATCH_SETUP_MARGIN) -sequence buffer -match_cell_footprint -verbose
+    set isolated [isolate_new_loads $block $::env(ECO_PATCH_SETUP_MARGIN)]
+    puts [format "ECO repair at %s: new loads of %d start nets isolated, setup WNS %.1f ps (new nets unrouted)" \
+      $corner $isolated [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   }
   if {$hold_misses} {
     if {$corner eq "fast"} {
@@ -71,9 +141,6 @@ if {$slew_misses || $setup_misses || $hold_misses} {
     }
     set hold_margin [select_hold_endpoints $::env(ECO_HOLD_SELECT) $::env(ECO_HOLD_MARGIN)]
     with_hold_repair {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose}
-  }
-  if {$groute} {
-    global_route -end_incremental
   }
 }
 
