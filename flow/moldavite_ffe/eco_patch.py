@@ -156,7 +156,15 @@ def build_patch():
             plan["reuse"][net] = ("const", driver[1])
             return
         if driver[0] == "port":
-            plan["reuse"][net] = ("net", start.ports[driver[1]][1])
+            # Logic meets a port only behind the start's input buffer of that port (a
+            # net of the port's signature that a cell drives), as sign-off's
+            # port_buffers check asks; the port's own net is the last resort.
+            port_net = start.ports[driver[1]][1]
+            signature = evaluators["patched"].value(net).tobytes()
+            buffered = [item for item in by_signature.get(signature, []) if item != port_net
+                        and (item, net) not in rejected and start.drivers[item][0] == "cell"]
+            best = min(buffered, key=lambda item: driver_distance(item, target)) if buffered else port_net
+            plan["reuse"][net] = ("net", best)
             return
         _, cell, pin = driver
         master, pins = patched.cells[cell]
@@ -258,7 +266,8 @@ rejected_terms = set()
 for attempt in range(20):
     plan = build_patch()
     pairs = [("start", item[1], "patched", net) for net, item in plan["reuse"].items() if item[0] == "net"
-             and patched.drivers[net][0] == "cell" and not patched.cells[patched.drivers[net][1]][0].startswith(("DFF", "SDF"))]
+             and ((patched.drivers[net][0] == "cell" and not patched.cells[patched.drivers[net][1]][0].startswith(("DFF", "SDF")))
+                  or (patched.drivers[net][0] == "port" and item[1] != start.ports[patched.drivers[net][1]][1]))]
     terms = sorted(plan.get("terms", {}).items())
     term_pairs = [("patched", patched_ends[counterpart[key]][2], "or", (start_ends[key][2], term)) for key, term in terms]
     results = prover.prove(pairs + term_pairs, f"reuse_{attempt}")
@@ -290,8 +299,16 @@ def new_net(name):
     return net
 
 
+# Names in the database escape their brackets, as the start's registers do
+# (u_capture/sample_count\[3\]$_SDFF_PN0_); with plain brackets the SPEF that the
+# database writes named the new registers' pins so that the netlist's reader found none
+# of them, and sign-off read 68 nets without parasitics.
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def inst_name(cell):
-    return cell.replace(".", "/", 1) if cell.split(".")[0] in ("u_capture", "u_regs") else cell
+    return escaped(cell.replace(".", "/", 1) if cell.split(".")[0] in ("u_capture", "u_regs") else cell)
 
 
 created_nets = {}
@@ -318,7 +335,7 @@ for name, cell in sorted(plan["flops"].items()):
         raise RuntimeError(f"instance {cell} exists")
     created_cells.append(inst)
     output = [net for net, item in plan["reuse"].items() if item == ("flop", cell)]
-    inst.findITerm("QN").connect(patched_net(output[0]) if output else new_net(f"{PREFIX}_net_{name}"))
+    inst.findITerm("QN").connect(patched_net(output[0]) if output else new_net(escaped(f"{PREFIX}_net_{name}")))
 
 index = 0
 for net, cell in sorted(plan["copy"].items()):
