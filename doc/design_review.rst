@@ -338,7 +338,10 @@ ECO's checks.
        release 1.1, and the skip test sits in the next state of the active flags. Note
        that ``in_valid`` and ``sample_write`` now also steer the skip count and the
        running flag, so both nets gain loads.
-     - ECO's setup at SS in sign-off and flat timing at SS (not yet run).
+     - ``moldavite_ffe-eco-5``: the routed patch read +0.4 ps there (7 new loads on
+       ``in_valid``'s branch ``net9191``); the repair after the route moved them behind
+       one buffer, and flat timing at SS read +13.3 ps. Sign-off of the ECO'd top from
+       the fixed patch is not yet run.
    * - DR-29
      - After a core reset both stride copies are 0. With S = 3, a decision side that
        reloads from its own old copy at its marker puts word 4a-3 in SRAMs 3 and 4 beside

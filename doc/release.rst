@@ -25,15 +25,25 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
 - On release-1.1k's top the patch creates 203 cells (28 scan flops) and removes 11.
   The router's failure in earlier ECOs was traced to the guides that the database
   keeps for every net (``moldavite_ffe-eco-3``); with them cleared on held nets, the
-  367 touched nets routed alone without a violation in two rounds. Sign-off's frozen
-  and equiv checks pass on the routed ECO, with 226 cells added, none moved and 371
-  nets rerouted (``moldavite_ffe-eco-4``).
+  touched nets route alone without a violation in two rounds (``moldavite_ffe-eco-4``).
+- The repair after the route cannot use the resizer's rebuffering on this database
+  (``RSZ-0074``, also after a fresh global route of every net). Where a path falls under
+  5 ps at SS, the ECO moves the patch's new loads of each start net on it behind one
+  buffer; on the routed patch that took the new sample side's 7 loads off ``in_valid``'s
+  branch to ``u_ram_0``'s input gates, which read +0.4 ps; after the last round the
+  top's worst setup slack in the repair session was +9.6 ps (the start's: +10.0 ps). A round at FF repairs hold, and a last round at SS times the top
+  again (``moldavite_ffe-eco-5``).
+- On a rebuilt release 1.1 top the ECO ran to its finish in ``moldavite_ffe-eco-5``:
+  237 cells added, none moved, 353 nets rerouted; flat timing +13.3 ps setup at SS
+  and +3.3 ps hold at FF, the flat clock, fanout, Vt, channel and floorplan checks and
+  the scan flush of all 24 chains pass. Sign-off of that finish failed ``parasitics``
+  and ``electrical`` (``port_buffers``), and its power did not run: the patch named its
+  new registers without the database's escaped brackets, and its cones took port nets
+  in place of the ports' input buffers. Both are fixed in ``eco_patch.py``.
 
-Open for 1.2: setup at SS after the route (-2.6 ps at ``u_ram_0``'s input gates, where
-the new logic loads ``in_valid``) and the repair after the route, which stops in the
-resizer on held nets without guides, sign-off of the ECO'd
-top as a whole and the project's checks on it, its hand-off views and power, and the
-release run itself. The timing and power targets of release 1.2 have no figure yet.
+Open for 1.2: sign-off of the ECO'd top from the fixed patch, its power against the
+139.5 mW target, its hand-off views, and the release run itself (one clean ``make
+signoff`` of one commit), which have not been made.
 
 Release 1.1
 -----------

@@ -185,5 +185,10 @@ eco-views:
 	$(MAKE) --no-print-directory top-views TOP_RESULTS=$(ECO_RESULTS) TOP_VIEWS=$(ECO_VIEWS)
 	python3 scripts/view_ports.py $(ECO_VIEWS)/moldavite_ffe.lef $(ECO_VIEWS)/moldavite_ffe.v moldavite_ffe
 
+# Made alone, the checks and views read the ECO's results as they are; for
+# eco-signoff they wait until the ECO's stages are made.
+ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
+eco-checks eco-scan-flush eco-views: eco
+endif
 eco-signoff: eco eco-check eco-checks eco-scan-flush eco-views
 	signoff run signoff/moldavite_ffe_capture_stride.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-capture-stride-full

@@ -444,3 +444,16 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 (route of the touched nets)
      - 226 cells added
+   * - ``moldavite_ffe-eco-5``
+     - top
+     - capture stride ECO on the rebuilt 1.1 top to its finish: new loads on in_valid's
+       branch moved behind one buffer after the route (the resizer's rebuffering stops
+       with RSZ-0074 here), hold at FF repaired, project checks and scan flush pass;
+       sign-off's parasitics and port_buffers checks failed (new names without escaped
+       brackets, logic on port nets), fixed in the patch
+     - +9.6 (SS, repair session); flat +13.3
+     -
+     - +3.3 (flat, FF)
+     -
+     - 0 (route of the touched nets)
+     - 237 cells added

@@ -1,0 +1,144 @@
+moldavite_ffe ECO 5: the capture stride ECO to its finish, and sign-off's first read
+===================================================================================
+
+This record covers the capture stride ECO (release 1.2) in the build folder of this
+checkout on a new machine, where no earlier build was left. The start, release 1.1's
+final top, was rebuilt here by ``make -j 3 signoff`` (without ``--record``) and the
+ECO's stages then ran on it. It is a development run: release 1.2 is cut only from one
+clean ``make signoff`` of one commit.
+
+A clean ``make signoff`` stopped at once
+----------------------------------------
+
+The first ``make -j 3 signoff`` on the empty build folder stopped before any flow ran::
+
+   make: *** No rule to make target '/6_final.odb', needed by '.../eco_capture_stride/patch/7_1_patch.odb'.  Stop.
+
+The Makefile read ``mk/*.mk`` in name order, so ``mk/eco.mk`` was read before the two
+flows' files, and the ECO's prerequisites (the top's final database, the tile's slow
+view in ``ECO_LIBS``) expanded to empty paths. The trials of ``moldavite_ffe-eco-4``
+had passed those paths on the command line, and CI makes no ECO stage, so neither saw
+it. The flows' files are now read first, and the ECO's start has a rule that names
+the missing file (commit ``77447f6``).
+
+The start
+---------
+
+The tile's sign-off passed on the rebuilt tile (``SIGNOFF PASS ffe_tile: 28 passed``).
+The rebuilt top gave the figures of ``release-1.1k`` wherever this run printed one: the
+top ECO's last lines (``hold WNS 4.0 ps at fast``, ``setup WNS 10.0 ps at slow``), and
+the ECO patch, which gave the same 203 created cells, 11 removed cells, reused nets and
+chain lengths as ``moldavite_ffe-eco-4`` on ``release-1.1k``'s own top. The top's
+sign-off was not run on this rebuild.
+
+A timing session on the start at SS, with the parasitics that ``eco_extract.tcl``
+writes (the method of the ECO's repair), read ``u_ram_0/u_input_gate/u_icg_16/ENA`` at
++20.67 ps, as sign-off did (+20.7 ps), and the worst endpoint of that session,
+``u_tile_0/scan_in[1]``, at +9.97 ps. The path::
+
+   u_ingress/in_valid$_SDFF_PN0_/QN -> u_ingress/_899_ (INVx3) -> load_slew10274 -> place9217
+     -> place9216 (BUFx4f, 13 loads, 99 ps slew) -> u_capture/_3595_ (AO32, sample_write)
+     -> six wire buffers -> u_ram_0/u_input_gate/u_icg_16/ENA        slack +20.67 ps
+
+The patch and the route
+-----------------------
+
+The patch, its placement, the repair before the route (23 hold cells at FF) and the
+route of the touched nets ran as in ``moldavite_ffe-eco-4``; the route took two rounds
+(353 nets with 10 violations left on 17 nets, then 17 nets to 0 violations). The
+patch hangs 7 new loads on ``net9191``, the output of ``place9216`` on the path above
+(13 loads before), since the patch reuses the copy of ``in_valid`` nearest the new
+sample side. After the route the repair session read::
+
+   ECO repair at slow: setup WNS 0.4 ps, hold WNS 7.7 ps, 0 slew and 0 capacitance violations
+   u_ram_0/u_input_gate/u_icg_16/ENA (ICGx4_ASAP7_75t_L) 1325.18 1324.77    0.41 (MET)
+
+(``moldavite_ffe-eco-4`` read -2.6 ps there after its own route of the same patch.)
+
+The repair after the route
+--------------------------
+
+Three attempts:
+
+- ``repair_timing -setup -sequence buffer`` with a full ``global_route`` first, so
+  that every net had guides, and the repair inside an incremental global route: it
+  stopped again on the in_valid net (``RSZ-0075`` on five drivers of the path, then
+  ``RSZ-0074 ... net 'in_valid' ... found route to 1 pins, expected 3``). A fresh
+  global route thus does not give the resizer trees that fit this database.
+- The resizer's rebuffering was replaced by the ECO's own move: each start net on a
+  path under ``ECO_PATCH_SETUP_MARGIN`` (5 ps) that drives new cells of the patch
+  hands those loads to one new BUFx2 at their centre. The first session found no path,
+  since ``find_timing_paths -slack_max`` takes picoseconds here and was given seconds.
+- Corrected, it moved the 7 new loads of ``net9191`` behind
+  ``eco_capture_stride_iso_1``::
+
+     ECO repair: 7 new loads of net9191 behind eco_capture_stride_iso_1
+     ECO repair at slow: new loads of 1 start nets isolated, setup WNS 9.6 ps (new nets unrouted)
+
+The two changed nets routed clean in one round (29 violations in the first pass, 0
+after it). The round at FF then read hold at -3.75 ps at ``u_ram_2/write_data_q[84]``'s
+scan input, a start path that the routes moved, and added 10 hold cells, routed in one
+round (20 nets). The last round at SS read::
+
+   ECO repair at slow: setup WNS 9.6 ps, hold WNS 17.0 ps, 0 slew and 0 capacitance violations
+   ECO repair at slow: 0 cells added
+
+The empty net list of that round stopped the route step once (``names no net``: the
+net list holds one empty line, which the size test took for a net); the step now copies
+its input when the list names no net.
+
+The finish (``do-6_report``, ``do-gds``) ran; the ECO's changed nets against the start:
+353. Cells added: 203 (patch) + 23 + 1 + 10 = 237 against at most 400.
+
+Checks of the finished ECO
+--------------------------
+
+``make -j 3 eco-signoff`` (without ``--record``) on that finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (``release-1.1k``)
+     - ECO, this run
+   * - Flat timing at SS, setup / hold
+     - +13.1 ps / n/a
+     - +13.3 ps / +17.0 ps, PASS
+   * - Flat timing at FF, setup / hold
+     - n/a / +4.0 ps
+     - +181.3 ps / +3.3 ps, PASS
+   * - Flat clock, latest insertion / skew
+     -
+     - 530.2 ps (limit 595) / 79.9 ps (limit 100), PASS
+   * - Feeder fanout, SLVT share, channels, floorplan
+     -
+     - at most 2 loads, 0.0% of 38,902 cells, widest 9.870 um, PASS
+   * - Scan flush after the route
+     -
+     - all 24 chains (685 to 689 flops in 16 to 22, 330 in 23), PASS
+   * - Four-state run on the patched RTL; ECO's bench, coverage and mutants
+     -
+     - PASS
+
+Sign-off of the ECO'd top (``signoff/moldavite_ffe_capture_stride.toml``), as far as
+it ran before it was stopped for the next run: ``frozen``, ``placement``, ``grid``,
+``equiv``, ``bench``, ``slack`` (42 of 42), ``corners``, ``coverage``, ``macros``,
+``constrained``, ``exceptions``, ``clocks``, ``sdc``, ``rtl``, ``lvs``, ``routing`` and
+``gatesim`` passed. Three failed:
+
+- ``parasitics``: ``68 of 40648 loaded nets have no or partial parasitics``, and
+  ``power`` stopped with ``net u_capture/sample_stride\[6\]$_SDFFE_PN0P_ not found``.
+  The patch had named its new registers with plain brackets
+  (``u_capture/sample_skip[7]$_SDFFE_PN0P_``), where the database's own names escape
+  them (``u_capture/sample_count\[3\]$_SDFF_PN0_``); the SPEF written from the database
+  then names their pins so that the netlist's reader finds none (the repair sessions
+  printed the same as ``STA-1648``). The 68 nets are those of the new registers' pins.
+- ``electrical``: ``port_buffers: 12 ports meet logic with no buffer or pad between:
+  cfg_addr[2], cfg_addr[3], cfg_addr[4], cfg_addr[5], cfg_wdata[0] and 7 more``. The
+  patch took a port's own net for a port input of its cones; it now takes the start's
+  input buffer's net of that port, proved equal with the reused nets.
+
+``drc``, ``antenna``, ``ir`` and ``goals`` had not reported when the run was stopped.
+Both faults are fixed in ``eco_patch.py`` (commit ``390f404``), and the ECO runs again
+from the patch; the figures above are those of this first finish and are to be
+replaced by the next one.

@@ -29,14 +29,17 @@ RTL, testbench, model and scripts are unchanged, the change is the patch set in
 stages (`mk/eco.mk`) and its own sign-off configuration
 (`signoff/moldavite_ffe_capture_stride.toml`, with a `[frozen]` table). The patched RTL
 passes signoff's lock, design, bench, coverage and mutant checks in CI (`make
-eco-check`). On release-1.1k's top the patch creates 203 cells and removes 11, the
-touched nets were routed alone without a violation, and sign-off's frozen and equiv
-checks pass on the routed ECO: 226 cells added against at most 400, no start cell
-moved, 371 nets rerouted against at most 1,000 (`moldavite_ffe-eco-4`). Setup at SS
-then read -2.6 ps at `u_ram_0`'s input gates, since the new logic loads `in_valid`; the
-repair after the route, sign-off of the ECO'd top as a whole and the release run have
-not been run to the end, so release 1.2 is not signed off and its timing and power
-targets have no figure yet.
+eco-check`). In the development run `moldavite_ffe-eco-5` the ECO ran to its finish on
+a rebuilt release 1.1 top: 237 cells added against at most 400, no start cell moved,
+353 nets rerouted against at most 1,000; after the route the new loads on `in_valid`'s
+branch were moved behind one buffer, and the project's flat timing read +13.3 ps setup
+at SS and +3.3 ps hold at FF (1.1: +13.1 and +4.0), with the flat clock, fanout, Vt,
+channel and floorplan checks and the scan flush of all 24 chains passing. Sign-off of
+that finish failed two checks, `parasitics` and `electrical` (`port_buffers`), and its
+power did not run, since the patch named its new registers without the database's
+escaped brackets and took port nets for its cones' port inputs. Both are fixed in the
+patch, whose new run had not finished when this was written; release 1.2 is therefore
+not signed off, its power target has no figure, and its release run is not made.
 The ECO's scripts use z3 (on this machine's PATH) for their proofs.
 
 Release 1.1 changes the flow only: the tile's power recovery, the top's clock gates
