@@ -39,10 +39,14 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
   the scan flush of all 24 chains pass. Sign-off of that finish failed ``parasitics``
   and ``electrical`` (``port_buffers``), and its power did not run: the patch named its
   new registers without the database's escaped brackets, and its cones took port nets
-  in place of the ports' input buffers. Both are fixed in ``eco_patch.py``.
+  in place of the ports' input buffers. Both are fixed in ``eco_patch.py``. A second
+  run from the fixed patch (236 cells added, 354 nets changed, flat timing +10.3 ps
+  setup at SS and +5.2 ps hold at FF) passed ``parasitics``, ``slack``, ``frozen``,
+  ``equiv``, ``power`` and ``ir``, and failed ``port_buffers`` on ``cfg_addr[2]`` to
+  ``[5]``, where the patch still uses the port nets (cause not yet found).
 
-Open for 1.2: sign-off of the ECO'd top from the fixed patch, its power against the
-139.5 mW target, its hand-off views, and the release run itself (one clean ``make
+Open for 1.2: the four ports that the patch still loads directly, sign-off of the
+ECO'd top to its end (drc, antenna, goals), its power against the 139.5 mW target, its hand-off views, and the release run itself (one clean ``make
 signoff`` of one commit), which have not been made.
 
 Release 1.1

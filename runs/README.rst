@@ -450,8 +450,9 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
        branch moved behind one buffer after the route (the resizer's rebuffering stops
        with RSZ-0074 here), hold at FF repaired, project checks and scan flush pass;
        sign-off's parasitics and port_buffers checks failed (new names without escaped
-       brackets, logic on port nets), fixed in the patch
-     - +9.6 (SS, repair session); flat +13.3
+       brackets, logic on port nets), fixed in the patch; the second run from the fixed
+       patch fails only port_buffers on cfg_addr[2] to [5] of the checks that reported
+     - +9.6 (SS, repair session); flat +13.3; second run flat +10.3
      -
      - +3.3 (flat, FF)
      -

@@ -142,3 +142,42 @@ it ran before it was stopped for the next run: ``frozen``, ``placement``, ``grid
 Both faults are fixed in ``eco_patch.py`` (commit ``390f404``), and the ECO runs again
 from the patch; the figures above are those of this first finish and are to be
 replaced by the next one.
+
+Second run, from the fixed patch (commit ``390f404``)
+-----------------------------------------------------
+
+The ECO ran again from the patch on the same start (``make -j 3 eco-signoff`` without
+``--record``). The patch now reuses 46 nets (38 before), 8 of them the input buffers'
+nets of ports, each proved equal. The route took two rounds (352 nets with 16
+violations left on 15 nets, then 15 nets to 0). After the route the repair session read
+setup +6.4 ps at SS, above the 5 ps margin, so no load was moved; the round at FF read
+hold -1.2 ps and added 9 hold cells (18 nets routed in one round); the last round at SS
+read +6.1 ps setup and +16.0 ps hold and changed nothing. Cells added: 203 + 24 (hold
+cells before the route) + 9 = 236; nets changed against the start: 354.
+
+The project's checks on this finish (run after it, since this run's eco-signoff had
+started them beside the ECO's stages on the first finish; ``mk/eco.mk`` now orders
+them after the stages):
+
+- flat timing at SS: setup +10.3 ps, hold +16.0 ps; at FF: setup +178.5 ps, hold
+  +5.2 ps; PASS at both corners
+- flat clock: latest 531.1 ps (limit 595), skew 79.9 ps (limit 100), PASS
+- feeder fanout (at most 2 loads), SLVT share (0.0% of 38,901 cells), channels
+  (widest 9.870 um), floorplan check: PASS
+- scan flush of all 24 chains after the route: PASS
+
+Sign-off of the ECO'd top, as far as it had reported when this record was written:
+``lock``, ``size``, ``structure``, ``equiv``, ``crossings``, ``design``,
+``parasitics`` (3 of 3), ``slack`` (42 of 42), ``placement``, ``corners``, ``grid``,
+``frozen``, ``bench``, ``coverage``, ``rtl``, ``clocks``, ``constrained``,
+``exceptions``, ``sdc``, ``macros``, ``routing``, ``lvs``, ``power`` (4 of 4),
+``gatesim`` and ``ir`` passed. ``electrical`` failed one item::
+
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: cfg_addr[2], cfg_addr[3], cfg_addr[4], cfg_addr[5]
+
+The start has an input buffer on each of them (``input470`` to ``input473``,
+BUFx2), but the patch still hung two new gates on ``cfg_addr[2]``'s own net and one on
+``cfg_addr[5]``'s, so its search for the buffered net of the same signature found none
+for these four address bits; the cause is not yet found. ``drc``, ``antenna`` and
+``goals`` (with ``power_mw``, ``cells_added`` and ``nets_rerouted``) had not reported.
+Release 1.2 therefore stays uncut.

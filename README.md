@@ -35,11 +35,15 @@ a rebuilt release 1.1 top: 237 cells added against at most 400, no start cell mo
 branch were moved behind one buffer, and the project's flat timing read +13.3 ps setup
 at SS and +3.3 ps hold at FF (1.1: +13.1 and +4.0), with the flat clock, fanout, Vt,
 channel and floorplan checks and the scan flush of all 24 chains passing. Sign-off of
-that finish failed two checks, `parasitics` and `electrical` (`port_buffers`), and its
-power did not run, since the patch named its new registers without the database's
-escaped brackets and took port nets for its cones' port inputs. Both are fixed in the
-patch, whose new run had not finished when this was written; release 1.2 is therefore
-not signed off, its power target has no figure, and its release run is not made.
+that finish failed two checks, `parasitics` and `electrical` (`port_buffers`), since the
+patch named its new registers without the database's escaped brackets and took port
+nets for its cones' port inputs. A second run from the fixed patch (236 cells added,
+354 nets changed; flat timing +10.3 ps setup at SS and +5.2 ps hold at FF) passed
+`parasitics`, `slack`, `frozen`, `equiv`, `power`, `ir` and the other checks that had
+reported, but still failed `port_buffers` on four address ports (`cfg_addr[2]` to
+`[5]`), whose cause is not yet found; its `drc`, `antenna` and goals had not reported.
+Release 1.2 is therefore not signed off, its power target has no figure, and its
+release run is not made.
 The ECO's scripts use z3 (on this machine's PATH) for their proofs.
 
 Release 1.1 changes the flow only: the tile's power recovery, the top's clock gates
