@@ -43,7 +43,8 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
   run from the fixed patch (236 cells added, 354 nets changed, flat timing +10.3 ps
   setup at SS and +5.2 ps hold at FF) passed ``parasitics``, ``slack``, ``frozen``,
   ``equiv``, ``power`` and ``ir``, and failed ``port_buffers`` on ``cfg_addr[2]`` to
-  ``[5]``, where the patch still uses the port nets (cause not yet found).
+  ``[5]``, where the patch still used the port nets (it counted a port's net at distance 0;
+  fixed in ``eco_patch.py``, not yet run).
 
 Open for 1.2: the four ports that the patch still loads directly, sign-off of the
 ECO'd top to its end (drc, antenna, goals), its power against the 139.5 mW target, its hand-off views, and the release run itself (one clean ``make

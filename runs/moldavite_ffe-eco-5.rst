@@ -178,6 +178,12 @@ Sign-off of the ECO'd top, as far as it had reported when this record was writte
 The start has an input buffer on each of them (``input470`` to ``input473``,
 BUFx2), but the patch still hung two new gates on ``cfg_addr[2]``'s own net and one on
 ``cfg_addr[5]``'s, so its search for the buffered net of the same signature found none
-for these four address bits; the cause is not yet found. ``drc``, ``antenna`` and
+for these four address bits. The cause, found after this run: in the resynthesized
+netlist these bits reach the cones through a net that a cell drives, and the patch
+then picks the nearest start net of the same signature, where a port's own net counts
+as at distance 0 and so won over the input buffer's net (the signatures of
+``cfg_addr[2]`` and ``net469``, the output of ``input470``, are equal). Nets that a
+cell drives now come first (``eco_patch.py``); the ECO has not yet run with that
+change. ``drc``, ``antenna`` and
 ``goals`` (with ``power_mw``, ``cells_added`` and ``nets_rerouted``) had not reported.
 Release 1.2 therefore stays uncut.

@@ -180,8 +180,12 @@ def build_patch():
             return
         signature = evaluators["patched"].value(net).tobytes()
         candidates = [item for item in by_signature.get(signature, []) if (item, net) not in rejected]
+        # A port's own net counts as at distance 0, so it would win over the input
+        # buffer's net of the same signature (cfg_addr[2] to [5] in moldavite_ffe-eco-5,
+        # which port_buffers failed): nets that a cell drives come first.
+        driven = [item for item in candidates if start.drivers[item][0] == "cell"]
         if candidates:
-            best = min(candidates, key=lambda item: driver_distance(item, target))
+            best = min(driven or candidates, key=lambda item: driver_distance(item, target))
             plan["reuse"][net] = ("net", best)
             return
         plan["copy"][net] = cell

@@ -41,7 +41,8 @@ nets for its cones' port inputs. A second run from the fixed patch (236 cells ad
 354 nets changed; flat timing +10.3 ps setup at SS and +5.2 ps hold at FF) passed
 `parasitics`, `slack`, `frozen`, `equiv`, `power`, `ir` and the other checks that had
 reported, but still failed `port_buffers` on four address ports (`cfg_addr[2]` to
-`[5]`), whose cause is not yet found; its `drc`, `antenna` and goals had not reported.
+`[5]`), whose cause (the patch took a port's net, counted at distance 0, over its input
+buffer's) is fixed in the patch but not yet run; its `drc`, `antenna` and goals had not reported.
 Release 1.2 is therefore not signed off, its power target has no figure, and its
 release run is not made.
 The ECO's scripts use z3 (on this machine's PATH) for their proofs.
