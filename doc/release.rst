@@ -46,8 +46,12 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
   ``[5]``, where the patch still used the port nets (it counted a port's net at distance 0;
   fixed in ``eco_patch.py``, not yet run).
 
-Open for 1.2: the four ports that the patch still loads directly, sign-off of the
-ECO'd top to its end (drc, antenna, goals), its power against the 139.5 mW target, its hand-off views, and the release run itself (one clean ``make
+  That sign-off ended with 29 checks passed, DRC and every ECO goal among them
+  (``power_mw`` 139.09 against at most 139.5; setup +12.6 ps at SS, hold +5.2 ps at
+  FF), and ``electrical`` and ``record`` failed (``moldavite_ffe-eco-5``).
+
+Open for 1.2: the ECO from the patch that keeps the four address ports behind their
+input buffers, sign-off of the ECO'd top with it, its hand-off views, and the release run itself (one clean ``make
 signoff`` of one commit), which have not been made.
 
 Release 1.1

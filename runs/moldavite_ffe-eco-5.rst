@@ -184,6 +184,24 @@ then picks the nearest start net of the same signature, where a port's own net c
 as at distance 0 and so won over the input buffer's net (the signatures of
 ``cfg_addr[2]`` and ``net469``, the output of ``input470``, are equal). Nets that a
 cell drives now come first (``eco_patch.py``); the ECO has not yet run with that
-change. ``drc``, ``antenna`` and
+change.
+
+The sign-off run then ended::
+
+   PASS  drc          3 of 3 items passed, 1447 s
+   PASS  goals        10 of 10 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for moldavite_ffe_capture_stride: run once with --record, and commit it
+   figures: ... power_mw=139.09 ... setup_slack_ns=0.012589 hold_slack_ns=0.005206 ... own_cells_power_mw=17.252
+   SIGNOFF FAIL moldavite_ffe_capture_stride (not signed off): 29 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults
+
+So on this finish every goal of the ECO is met (``cells_moved`` 0, ``cells_added`` at
+most 400, ``nets_rerouted`` at most 1,000, ``power_mw`` 139.09 against at most 139.5;
+release 1.1: 139.05), with setup +12.6 ps at SS and hold +5.2 ps at FF in sign-off
+(release 1.1: +20.7 and +4.0), and DRC passes. ``record`` fails because this
+development run had no ``--record``; the release run makes that row. ``electrical``
+is the one open fault, fixed in the patch and not yet run. The top's own cells read
+17.25 mW (release 1.1: 17.21 mW; the 1.1 target of 17.0 mW stays missed).
+ ``drc``, ``antenna`` and
 ``goals`` (with ``power_mw``, ``cells_added`` and ``nets_rerouted``) had not reported.
 Release 1.2 therefore stays uncut.

@@ -42,9 +42,11 @@ nets for its cones' port inputs. A second run from the fixed patch (236 cells ad
 `parasitics`, `slack`, `frozen`, `equiv`, `power`, `ir` and the other checks that had
 reported, but still failed `port_buffers` on four address ports (`cfg_addr[2]` to
 `[5]`), whose cause (the patch took a port's net, counted at distance 0, over its input
-buffer's) is fixed in the patch but not yet run; its `drc`, `antenna` and goals had not reported.
-Release 1.2 is therefore not signed off, its power target has no figure, and its
-release run is not made.
+buffer's) is fixed in the patch but not yet run. That sign-off read SIGNOFF FAIL with 29 checks
+passed, DRC and every ECO goal among them (`power_mw` 139.09 against at most 139.5,
+setup +12.6 ps at SS, hold +5.2 ps at FF), and `electrical` and `record` (no
+`--record` in a development run) failed. Release 1.2 is therefore not signed off, and
+its release run is not made.
 The ECO's scripts use z3 (on this machine's PATH) for their proofs.
 
 Release 1.1 changes the flow only: the tile's power recovery, the top's clock gates
