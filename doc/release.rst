@@ -51,8 +51,9 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
   FF), and ``electrical`` and ``record`` failed (``moldavite_ffe-eco-5``).
 
 Open for 1.2: the ECO from the patch that keeps the four address ports behind their
-input buffers, sign-off of the ECO'd top with it, its hand-off views, and the release run itself (one clean ``make
-signoff`` of one commit), which have not been made.
+input buffers, sign-off of the ECO'd top with it, and the release run itself (one
+clean ``make signoff`` of one commit), which have not been made. The hand-off views
+of the second run's finish were written by ``make eco-views``, whose port check passed.
 
 Release 1.1
 -----------
