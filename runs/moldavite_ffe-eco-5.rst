@@ -202,6 +202,30 @@ release 1.1: 139.05), with setup +12.6 ps at SS and hold +5.2 ps at FF in sign-o
 development run had no ``--record``; the release run makes that row. ``electrical``
 is the one open fault, fixed in the patch and not yet run. The top's own cells read
 17.25 mW (release 1.1: 17.21 mW; the 1.1 target of 17.0 mW stays missed).
- ``drc``, ``antenna`` and
-``goals`` (with ``power_mw``, ``cells_added`` and ``nets_rerouted``) had not reported.
-Release 1.2 therefore stays uncut.
+
+Third run, from the patch with the input buffers' nets first (commit ``d4742ba``)
+---------------------------------------------------------------------------------
+
+``make eco-patch`` on the same start: 203 cells created (28 registers), 12 pins
+rewired, 11 dead cells removed, as before. Every port's net now has the same loads as in
+the start (a comparison of each port's pins in both databases; only ``VDD`` and ``VSS``
+differ, by the new cells), so ``cfg_addr[2]`` to ``[5]`` drive their input buffers
+alone. The ECO then ran from the patch with 4 threads
+(``make -j 3 eco-signoff ECO_CORES=4 ECO_ROUTE_CORES=4`` at commit ``236c9f4``, whose
+ECO scripts are those of ``d4742ba``) beside the release run, which
+started at the same time::
+
+   ECO nets: 334 nets to route, 297 cells new, moved or resized (0 start cells moved)
+   ECO route: 347 nets routed, 5 violations left on 10 nets
+   ECO route: 10 nets routed, 1 violations left on 2 nets
+   ECO route: 2 nets routed, 0 violations left on 0 nets
+   ECO repair at slow: setup WNS -3.1 ps, hold WNS 10.9 ps, 0 slew and 0 capacitance violations
+   ECO repair: 7 new loads of net9191 behind eco_capture_stride_iso_1
+   ECO repair at slow: new loads of 1 start nets isolated, setup WNS 6.5 ps (new nets unrouted)
+   ECO repair at fast: setup WNS 158.7 ps, hold WNS -1.2 ps, 0 slew and 0 capacitance violations
+   ECO repair at fast: 8 cells added
+
+The release run, with 8 threads, printed the same lines to this point and had caught up
+with it, so this run was stopped in its fast round's route; the release run gives the
+figures.
+
