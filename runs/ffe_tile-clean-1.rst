@@ -1,5 +1,5 @@
 ffe_tile clean 1: the tile rebuilt from a clean checkout
-=======================================================
+========================================================
 
 The first part of ``make signoff`` from a clean checkout: a fresh clone of the
 repository at commit ``a3f5720`` in ``/var/cache/moldavite/clean/main`` (outside the

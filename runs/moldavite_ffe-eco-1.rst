@@ -1,5 +1,5 @@
 moldavite_ffe ECO 1: tile trunk, scan enable slew, setup and hold on the routed top
-==================================================================================
+===================================================================================
 
 The ECO stage (``flow/moldavite_ffe/eco.tcl``, ``eco_route.tcl``) starts from the
 router's result of ``moldavite_ffe-route-1`` (``5_3_fillcell.odb``). It opens the block

@@ -1,5 +1,5 @@
 moldavite_ffe ECO 5: the capture stride ECO to its finish, and sign-off's first read
-===================================================================================
+====================================================================================
 
 This record covers the capture stride ECO (release 1.2) in the build folder of this
 checkout on a new machine, where no earlier build was left. The start, release 1.1's

@@ -1,5 +1,5 @@
 moldavite_ffe-hold-1: why the top's hold repair at global route legalized every few moves
-=======================================================================================
+=========================================================================================
 
 What was run
 ------------

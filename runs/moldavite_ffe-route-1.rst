@@ -1,5 +1,5 @@
 moldavite_ffe route 1: routed top, first full sign-off and flat checks
-=====================================================================
+======================================================================
 
 The final top run (``moldavite_ffe-grt-1``, its global route with hold repaired one
 corner a session) was routed in detail with 10 threads, filled and streamed with the

@@ -8,16 +8,16 @@ Each is ``make -j 3 signoff`` from a fresh clone with an empty ``build/`` link, 
 2026-12-23, on 15 cores. ``release-1.1c`` ran beside ``release-1.1b``, and
 ``release-1.1e`` beside ``release-1.1d``.
 
-==================  ==========  ======================================================
-Run                 Commit      Change over the one before
-==================  ==========  ======================================================
-``release-1.1b``    ``62f32de`` input port nets held during the hold repairs at global
-                                route (``moldavite_ffe-hold-1``)
-``release-1.1c``    ``22aaa1a`` delay cells HB1xp67 to HB4xp67 free in the top's hold
-                                repairs
-``release-1.1d``    ``881fd4b`` port nets held in every hold repair, delay cells free
-``release-1.1e``    ``add4d56`` as ``release-1.1d`` with BUFx2 in place of the delay cells
-==================  ==========  ======================================================
+==================  ============  ======================================================
+Run                 Commit        Change over the one before
+==================  ============  ======================================================
+``release-1.1b``    ``62f32de``   input port nets held during the hold repairs at global
+                                  route (``moldavite_ffe-hold-1``)
+``release-1.1c``    ``22aaa1a``   delay cells HB1xp67 to HB4xp67 free in the top's hold
+                                  repairs
+``release-1.1d``    ``881fd4b``   port nets held in every hold repair, delay cells free
+``release-1.1e``    ``add4d56``   as ``release-1.1d`` with BUFx2 in place of the delay cells
+==================  ============  ======================================================
 
 What each reached
 -----------------

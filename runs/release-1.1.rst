@@ -1,5 +1,5 @@
 release-1.1: release run of 1.1, stopped at the top's global route
-=================================================================
+==================================================================
 
 What was run
 ------------

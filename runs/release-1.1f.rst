@@ -1,5 +1,5 @@
 release-1.1f: release run of 1.1, through the whole flow, stopped by the top's checks
-====================================================================================
+=====================================================================================
 
 What was run
 ------------
