@@ -200,8 +200,9 @@ described in :doc:`spec` and :doc:`interface`. Bench run names refer to the
      - Every input of a view written by the flow carries ``max_transition`` of 100 ps
        (``flow/common/view_limits.tcl``), so that the parent's repair keeps the pins
        where the view holds and sign-off checks them there.
-     - Flat timing of a top rebuilt on the new tile views (not yet run). On
-       ``moldavite_ffe-route-2``, OpenSTA reads the limit from the view and lists the
+     - Flat timing of the tops rebuilt on the new tile views: PASS in ``release-1``,
+       ``release-1.1k`` and ``release-1.2`` (+13.1 and +12.8 ps setup at SS in the
+       last two). On ``moldavite_ffe-route-2``, OpenSTA reads the limit from the view and lists the
        155 pins as slew misses.
    * - DR-21
      - The top's ECO repairs on extracted wires and then routes the block again in full,
@@ -340,8 +341,9 @@ ECO's checks.
        running flag, so both nets gain loads.
      - ``moldavite_ffe-eco-5``: the routed patch read +0.4 ps there (7 new loads on
        ``in_valid``'s branch ``net9191``); the repair after the route moved them behind
-       one buffer, and flat timing at SS read +13.3 ps. Sign-off of the ECO'd top from
-       the fixed patch is not yet run.
+       one buffer, and flat timing at SS read +13.3 ps. In ``release-1.2`` the routed
+       patch read -3.1 ps there, the same move took it to +6.5 ps, and the ECO'd top's
+       sign-off read +29.2 ps setup at SS, flat timing +12.8 ps.
    * - DR-29
      - After a core reset both stride copies are 0. With S = 3, a decision side that
        reloads from its own old copy at its marker puts word 4a-3 in SRAMs 3 and 4 beside
@@ -360,7 +362,10 @@ ECO's checks.
      - The whole top is timed after the ECO's route at SS and FF with release 1.1's
        margins, and any endpoint is repaired. See DR-35 for the route's conflict with
        the ECO's goals.
-     - ECO's sign-off and flat timing at SS and FF (not yet run).
+     - ``release-1.2``: after the route the ECO timed the whole top at SS (-3.1 ps,
+       repaired to +6.5 ps) and at FF (hold -1.2 ps, 8 hold cells); sign-off of the
+       ECO'd top +29.2 ps setup at SS and +5.2 ps hold at FF, flat timing +12.8 ps and
+       +5.2 ps.
    * - DR-31
      - Five 8-bit registers are 40 flops, and most new scan hops need a hold cell. The
        synthesis of the patched top gives 28,601 cells against 28,245 in release 1.1

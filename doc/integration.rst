@@ -522,7 +522,9 @@ commit (``release-1``), and ``signoff run --release`` passes on both. ``signoff/
 lists what stays open, and ``doc/release.rst`` what limits the figures. For integration
 these matter most:
 
-- Release 1.1 (lower power) is cut at commit ``c16252c`` (``release-1.1k``). Figures in
-  these notes that name no run are release 1.0's. Release 1.2 (the capture stride) is
-  not cut, and its register is described here ahead of it.
+- Release 1.1 (lower power) is cut at commit ``c16252c`` (``release-1.1k``), and
+  release 1.2 (the capture stride, an ECO on release 1.1's top) at commit ``e861e7f``
+  (``release-1.2``). Figures in these notes that name no run are release 1.0's. The
+  views of release 1.2 are those of the ECO'd top (``make eco-views``, into
+  ``build/eco_capture_stride/flow/views/``).
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

@@ -1,9 +1,19 @@
 Releases
 ========
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
+Version
+~~~~~~~
+Moldavite-FFE 1.2 is commit ``e861e7f``. Its figures come from one ``make -j 3 signoff``
+of that commit in a fresh worktree, run ``release-1.2`` (``runs/release-1.2.rst``),
+which rebuilt release 1.1's tile and top with release 1.1's figures exactly, signed
+them off, ran the ECO on that top and signed the ECO'd top off: SIGNOFF PASS on all
+three (27, 29 and 30 checks).
+
+What changed
+~~~~~~~~~~~~
 Release 1.2 adds the capture stride: ``CAPTURE_STRIDE`` at 0x020, with which a capture
 records every (S+1)-th valid word (:doc:`interface`). It is made as a functional ECO on
 release 1.1's final top, which ``make signoff`` rebuilds from this checkout first.
@@ -18,42 +28,85 @@ release 1.1's final top, which ``make signoff`` rebuilds from this checkout firs
   signoff's lock, design, bench, coverage and mutant checks on the patched copy; all
   pass (15 bench items, 100% line and branch coverage).
 - The ECO's stages: synthesis of the patched RTL by the top's flow, the patch
-  (``eco_patch.py``: the changed registers' cones, with every reused net proved by z3),
-  placement of the new cells with every start cell locked, timing repair at SS and FF
-  before and after the route with release 1.1's ECO margins, a route of the touched
-  nets alone (``eco_route_nets.tcl``), and the flow's own finish.
-- On release-1.1k's top the patch creates 203 cells (28 scan flops) and removes 11.
-  The router's failure in earlier ECOs was traced to the guides that the database
+  (``eco_patch.py``: the changed registers' cones, with every reused net proved by z3,
+  port inputs taken from the start's input buffers), placement of the new cells with
+  every start cell locked, timing repair at SS and FF before and after the route with
+  release 1.1's ECO margins, a route of the touched nets alone
+  (``eco_route_nets.tcl``), and the flow's own finish.
+- The router's failure in earlier ECOs was traced to the guides that the database
   keeps for every net (``moldavite_ffe-eco-3``); with them cleared on held nets, the
-  touched nets route alone without a violation in two rounds (``moldavite_ffe-eco-4``).
+  touched nets route alone (``moldavite_ffe-eco-4``; in ``release-1.2`` 347 nets in
+  three rounds to no violation).
 - The repair after the route cannot use the resizer's rebuffering on this database
   (``RSZ-0074``, also after a fresh global route of every net). Where a path falls under
   5 ps at SS, the ECO moves the patch's new loads of each start net on it behind one
-  buffer; on the routed patch that took the new sample side's 7 loads off ``in_valid``'s
-  branch to ``u_ram_0``'s input gates, which read +0.4 ps; after the last round the
-  top's worst setup slack in the repair session was +9.6 ps (the start's: +10.0 ps). A round at FF repairs hold, and a last round at SS times the top
-  again (``moldavite_ffe-eco-5``).
-- On a rebuilt release 1.1 top the ECO ran to its finish in ``moldavite_ffe-eco-5``:
-  237 cells added, none moved, 353 nets rerouted; flat timing +13.3 ps setup at SS
-  and +3.3 ps hold at FF, the flat clock, fanout, Vt, channel and floorplan checks and
-  the scan flush of all 24 chains pass. Sign-off of that finish failed ``parasitics``
-  and ``electrical`` (``port_buffers``), and its power did not run: the patch named its
-  new registers without the database's escaped brackets, and its cones took port nets
-  in place of the ports' input buffers. Both are fixed in ``eco_patch.py``. A second
-  run from the fixed patch (236 cells added, 354 nets changed, flat timing +10.3 ps
-  setup at SS and +5.2 ps hold at FF) passed ``parasitics``, ``slack``, ``frozen``,
-  ``equiv``, ``power`` and ``ir``, and failed ``port_buffers`` on ``cfg_addr[2]`` to
-  ``[5]``, where the patch still used the port nets (it counted a port's net at distance 0;
-  fixed in ``eco_patch.py``, not yet run).
+  buffer; in ``release-1.2`` that took the new sample side's 7 loads off ``in_valid``'s
+  branch to ``u_ram_0``'s input gates (the path of DR-28), from -3.1 to +6.5 ps in the
+  repair session.
+- The development runs of ``moldavite_ffe-eco-5`` found two faults that sign-off
+  caught and the project's checks did not: new register names without the database's
+  escaped brackets (``parasitics``, ``power``), and new loads hung on port nets in place
+  of their input buffers (``port_buffers``). Both are fixed in ``eco_patch.py``; a
+  comparison of every port's loads in the start and the patch now shows no change.
 
-  That sign-off ended with 29 checks passed, DRC and every ECO goal among them
-  (``power_mw`` 139.09 against at most 139.5; setup +12.6 ps at SS, hold +5.2 ps at
-  FF), and ``electrical`` and ``record`` failed (``moldavite_ffe-eco-5``).
+Figures
+~~~~~~~
+From ``release-1.2`` (sign-off of the ECO'd top, and the project's checks on it):
 
-Open for 1.2: the ECO from the patch that keeps the four address ports behind their
-input buffers, sign-off of the ECO'd top with it, and the release run itself (one
-clean ``make signoff`` of one commit), which have not been made. The hand-off views
-of the second run's finish were written by ``make eco-views``, whose port check passed.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``release-1.1k``)
+     - ECO target
+     - Release 1.2
+   * - sign-off of the ECO'd top, locked limits
+     - n/a
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+   * - ``cells_moved`` / ``cells_added``
+     - n/a
+     - 0 / at most 400
+     - 0 / 234 (11 removed)
+   * - ``nets_rerouted``
+     - n/a
+     - at most 1,000
+     - 400
+   * - setup at SS / hold at FF, sign-off
+     - +20.7 / +4.0 ps
+     - not negative
+     - +29.2 / +5.2 ps
+   * - setup at SS / hold at FF, flat
+     - +13.1 / +4.0 ps
+     - not negative
+     - +12.8 / +5.2 ps
+   * - ``power_mw``, same workload
+     - 139.05 mW
+     - at most 139.5 mW
+     - 139.09 mW
+   * - latency, throughput
+     - 6 cycles, 64 a cycle
+     - unchanged
+     - 6 cycles, 64 a cycle
+   * - flat clock insertion / skew
+     - 526.5 / 79.8 ps
+     - (at most 595 / 100 ps)
+     - 528.8 / 80.0 ps
+
+The flat clock, feeder fanout, SLVT share, channels and floorplan checks, the scan flush
+of all 24 chains (28 new flops in six of them) and the four-state run on the patched
+RTL pass. ``make eco-image`` draws the nets that the ECO routed and its new cells
+(``doc/images/moldavite_ffe_eco_capture_stride.png`` and ``..._zoom.png``).
+
+What limits the figures
+~~~~~~~~~~~~~~~~~~~~~~~
+- The flat setup slack (+12.8 ps) is the tightest read of the ECO'd top; sign-off
+  (+29.2 ps) times the tiles by their views.
+- The top's own cells read 17.25 mW (1.1: 17.21 mW against the 1.1 target of 17.0,
+  pending), and the hold cells stay release 1.1's 6,153 plus the ECO's 30.
+- Shift power of the ECO'd top and ``signoff run --release`` were not run.
+- Every route of a few nets on this top costs 15 to 25 minutes, since the router
+  prepares the whole die, so the ECO's stages take about two hours.
 
 Release 1.1
 -----------

@@ -451,10 +451,23 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
        with RSZ-0074 here), hold at FF repaired, project checks and scan flush pass;
        sign-off's parasitics and port_buffers checks failed (new names without escaped
        brackets, logic on port nets), fixed in the patch; the second run from the fixed
-       patch fails only port_buffers on cfg_addr[2] to [5] of the checks that reported
+       patch failed only port_buffers (cfg_addr[2] to [5]) and record; the third run,
+       from the patch that keeps every port's loads, printed the release run's lines
+       and was stopped
      - +9.6 (SS, repair session); flat +13.3; second run flat +10.3
      -
      - +3.3 (flat, FF)
      -
      - 0 (route of the touched nets)
      - 237 cells added
+   * - ``release-1.2``
+     - both, and the ECO'd top
+     - release run of 1.2 (commit ``e861e7f``): release 1.1 rebuilt exactly and signed
+       off at both levels, the capture stride ECO on its top (234 cells added, 0 moved,
+       400 nets rerouted, ``power_mw`` 139.09); SIGNOFF PASS on all three
+     - +29.2 (sign-off, SS); flat +12.8
+     - 0
+     - +5.2 (sign-off and flat, FF)
+     -
+     - 0 (sign-off's windows)
+     - 234 cells added

@@ -32,3 +32,23 @@ moldavite_ffe,setup_slack_ns,0.020666
 moldavite_ffe,synth_cells,28245
 moldavite_ffe,timed_endpoints,28499
 moldavite_ffe,wire_length_um,537984
+moldavite_ffe_capture_stride,bench_cycles,3402
+moldavite_ffe_capture_stride,bench_latency_cycles,6
+moldavite_ffe_capture_stride,bench_pattern_symbols_per_cycle,53.125
+moldavite_ffe_capture_stride,bench_symbols_per_cycle,64
+moldavite_ffe_capture_stride,bench_workload_end_ns,3402
+moldavite_ffe_capture_stride,bench_workload_start_ns,316
+moldavite_ffe_capture_stride,cell_area_um2,5070.12
+moldavite_ffe_capture_stride,core_area_um2,80077.1
+moldavite_ffe_capture_stride,die_area_um2,81401.3
+moldavite_ffe_capture_stride,excepted_endpoints,4382
+moldavite_ffe_capture_stride,exceptions,16
+moldavite_ffe_capture_stride,hold_slack_ns,0.005206
+moldavite_ffe_capture_stride,max_delays_ns,1
+moldavite_ffe_capture_stride,own_cells_power_mw,17.2524
+moldavite_ffe_capture_stride,period_ns,1
+moldavite_ffe_capture_stride,power_mw,139.092
+moldavite_ffe_capture_stride,setup_slack_ns,0.029152
+moldavite_ffe_capture_stride,synth_cells,28506
+moldavite_ffe_capture_stride,timed_endpoints,28611
+moldavite_ffe_capture_stride,wire_length_um,540856

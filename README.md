@@ -9,44 +9,35 @@ through a request/acknowledge register port on its own clock. The block is built
 ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 `moldavite_ffe`.
 
-![Routed top level, release-1.1k](doc/images/moldavite_ffe_routed.png)
+![Routed top level, release-1.1k (release 1.2 is this layout with the ECO below)](doc/images/moldavite_ffe_routed.png)
 
-**Status: release 1.1 (commit `c16252c`) is the signed-off release; both levels give
-SIGNOFF PASS** in its release run `release-1.1k`, one `make -j 3 signoff` of that
-commit from a clean checkout (`runs/release-1.1k.rst`). Release 1.1 lowers power at the
-same function, clock, outlines and limits: the top's `power_mw` falls from 149.19 to
-139.05 mW, its clock network from 8.46 to 3.90 mW and the tile from 10.94 to 10.34 mW.
-Two of its five power targets are missed and listed in `signoff/pending`: the top's own
-cells (17.21 mW against 17.0) and the hold cells (6,153 against 2,500). Release 1.0
-(commit `b1781aa`, run `release-1`) stays buildable from its commit. The RTL is
-unchanged since commit `40244ea`.
+**Status: release 1.2 (commit `e861e7f`) is the signed-off release: its release run
+`release-1.2`, one `make -j 3 signoff` of that commit from a clean checkout, gives
+SIGNOFF PASS on the tile, on release 1.1's top and on the ECO'd top**
+(`runs/release-1.2.rst`). Release 1.2 adds `CAPTURE_STRIDE` (0x020), with which a
+capture of 256 records spans up to 65,536 valid words, as a functional ECO on release
+1.1's final top, as the specification asks for a late change: release 1.1's RTL,
+testbench, model and scripts are unchanged, the change is the patch set in
+`eco/capture_stride/`, and `make signoff` rebuilds release 1.1, signs it off, runs the
+ECO's stages (`mk/eco.mk`) and signs the ECO'd top off with its own configuration
+(`signoff/moldavite_ffe_capture_stride.toml`, with a `[frozen]` table). The ECO added
+234 cells (at most 400), moved none of the start's, and rerouted 400 nets (at most
+1,000); the ECO'd top reads +29.2 ps setup at SS and +5.2 ps hold at FF in sign-off,
++12.8 and +5.2 ps in flat timing, and `power_mw` 139.09 mW (at most 139.5). Latency (6
+cycles) and throughput (64 symbols a cycle) are unchanged.
 
-**Release 1.2 (capture stride) is not cut.** It adds `CAPTURE_STRIDE` (0x020), with
-which a capture of 256 records spans up to about 65,000 words, as a functional ECO on
-release 1.1's final top, as the specification asks for a late change: release 1.1's
-RTL, testbench, model and scripts are unchanged, the change is the patch set in
-`eco/capture_stride/`, and `make signoff` rebuilds release 1.1 and then runs the ECO's
-stages (`mk/eco.mk`) and its own sign-off configuration
-(`signoff/moldavite_ffe_capture_stride.toml`, with a `[frozen]` table). The patched RTL
-passes signoff's lock, design, bench, coverage and mutant checks in CI (`make
-eco-check`). In the development run `moldavite_ffe-eco-5` the ECO ran to its finish on
-a rebuilt release 1.1 top: 237 cells added against at most 400, no start cell moved,
-353 nets rerouted against at most 1,000; after the route the new loads on `in_valid`'s
-branch were moved behind one buffer, and the project's flat timing read +13.3 ps setup
-at SS and +3.3 ps hold at FF (1.1: +13.1 and +4.0), with the flat clock, fanout, Vt,
-channel and floorplan checks and the scan flush of all 24 chains passing. Sign-off of
-that finish failed two checks, `parasitics` and `electrical` (`port_buffers`), since the
-patch named its new registers without the database's escaped brackets and took port
-nets for its cones' port inputs. A second run from the fixed patch (236 cells added,
-354 nets changed; flat timing +10.3 ps setup at SS and +5.2 ps hold at FF) passed
-`parasitics`, `slack`, `frozen`, `equiv`, `power`, `ir` and the other checks that had
-reported, but still failed `port_buffers` on four address ports (`cfg_addr[2]` to
-`[5]`), whose cause (the patch took a port's net, counted at distance 0, over its input
-buffer's) is fixed in the patch but not yet run. That sign-off read SIGNOFF FAIL with 29 checks
-passed, DRC and every ECO goal among them (`power_mw` 139.09 against at most 139.5,
-setup +12.6 ps at SS, hold +5.2 ps at FF), and `electrical` and `record` (no
-`--record` in a development run) failed. Release 1.2 is therefore not signed off, and
-its release run is not made.
+Release 1.1 (commit `c16252c`, run `release-1.1k`) and release 1.0 (commit `b1781aa`,
+run `release-1`) stay buildable from their commits; `release-1.2` rebuilt release
+1.1's tile and top with its figures exactly. Release 1.1 lowered power at the same
+function, clock, outlines and limits: the top's `power_mw` fell from 149.19 to 139.05
+mW, its clock network from 8.46 to 3.90 mW and the tile from 10.94 to 10.34 mW. Two of
+its five power targets are missed and listed in `signoff/pending`: the top's own cells
+(17.21 mW against 17.0; 17.25 mW after the ECO) and the hold cells (6,153 against
+2,500). The frozen RTL is unchanged since commit `40244ea`.
+
+![ECO of release 1.2: the nets it routed and its new cells, release-1.2](doc/images/moldavite_ffe_eco_capture_stride.png)
+![Where most of release 1.2's new cells lie, release-1.2](doc/images/moldavite_ffe_eco_capture_stride_zoom.png)
+
 The ECO's scripts use z3 (on this machine's PATH) for their proofs.
 
 Release 1.1 changes the flow only: the tile's power recovery, the top's clock gates
@@ -61,6 +52,20 @@ and shift power. `doc/release.rst` gives the account of both releases.
 `signoff/pending` lists what is open.
 
 ## Targets and results
+
+Release 1.2's ECO targets (`release-1.2`, from the ECO'd top's sign-off unless named):
+
+| Figure | Release 1.1 (`release-1.1k`) | ECO target | Release 1.2 (`release-1.2`) |
+|---|---|---|---|
+| Sign-off of the ECO'd top with the locked limits | n/a | SIGNOFF PASS, with every project check and the scan flush | SIGNOFF PASS (30 checks); project checks, scan flush of 24 chains and four-state run PASS |
+| `cells_moved` | n/a | 0 | 0 |
+| `cells_added` | n/a | at most 400 | 234 (11 removed) |
+| `nets_rerouted` | n/a | at most 1,000 | 400 |
+| Top setup at SS / hold at FF, sign-off | +20.7 / +4.0 ps | not negative | +29.2 / +5.2 ps |
+| Top setup at SS / hold at FF, flat | +13.1 / +4.0 ps | not negative | +12.8 / +5.2 ps |
+| Top `power_mw`, same workload | 139.05 mW | at most 139.5 mW | 139.09 mW |
+| Latency and throughput | 6 cycles, 64 a cycle | unchanged | 6 cycles, 64 a cycle |
+| Flat clock insertion / skew at SS | 526.5 / 79.8 ps | (at most 595 / 100 ps) | 528.8 / 80.0 ps |
 
 Every figure names the run that made it (`runs/`). Tile figures come from its full
 sign-off run unless the run says otherwise. Release 1.1's figures for the closure
@@ -197,12 +202,17 @@ route, so that it can be taken up again at the ECO.
 | `make eco-sources`, `make eco-check` | The patched copy of the RTL, testbench and model for the capture stride (`eco/capture_stride/`), and its model tests, four-state run and sign-off's RTL-level checks |
 | `make eco-place`, `make eco-route`, `make eco` | The ECO on release 1.1's final top: synthesis of the patch, the patch and its placement, repair and route of the touched nets, finish and GDS in `build/eco_capture_stride` |
 | `make eco-checks`, `make eco-scan-flush`, `make eco-views`, `make eco-signoff` | The top's checks, scan flush, hand-off views and sign-off on the ECO'd top |
+| `make eco-image` | The pictures of the ECO'd top in `doc/images/` (the nets that the ECO routed and its new cells highlighted) |
 | `make power-breakdown-tile`, `make power-breakdown-top` | Each level's sign-off power by unit and class, with the cell count of each class (hold buffers among them) |
 | `make shift-power-tile`, `make shift-power-top` | Power in scan shift at 100 MHz and TT, from a netlist simulation of random shifting |
 | `make power-checks-bad`, `make scan-reorder-bad`, `make scan-flush-bad` | The power scripts, the top's scan reorder (a forked chain, mixed clocks, a moved data load) and the scan flush (a flop's scan enable tied low), each on a bad input, where it must fail; the reorder also on its own database, where it must pass |
 | `make views`, `make views-bad` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
 
-Run `release-1.1k` did this once for release 1.1, from a clean clone of `c16252c`, in
+Run `release-1.2` did this once for release 1.2, from a fresh worktree of `e861e7f`, in
+278 minutes on 15 cores (beside a 4-thread ECO run for its first 200 minutes): about 100
+for release 1.1's two levels, 125 for the ECO's stages, whose five routes of a few nets
+take 15 to 25 minutes each on the whole top, and 55 for the two top sign-off runs.
+Run `release-1.1k` did it for release 1.1, from a clean clone of `c16252c`, in
 98 minutes on 15 cores beside another run for its first half hour. After the top's
 ECO and reroute, `eco_slew.tcl` checks slew at SS and, when a limit is missed, repairs
 and routes the top again, which adds about 15 minutes a round (none were needed in
