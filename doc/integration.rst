@@ -91,17 +91,24 @@ Clocks and resets
    * - ``rst_n``
      - active low
      -
-     - Asserted asynchronously, of any length, released inside after two ``clk``
-       edges
+     - Asserted asynchronously for at least one ``clk`` period (1 ns), released inside
+       after two ``clk`` edges
    * - ``cfg_rst_n``
      - active low
      -
-     - Asserted asynchronously, of any length, released inside after two ``cfg_clk``
-       edges
+     - Asserted asynchronously for at least one ``cfg_clk`` period (5 ns), released
+       inside after two ``cfg_clk`` edges
 
-The two resets need no order. Either may be asserted alone at any time, and what each
-does is stated in :doc:`interface`. Each reset is released only by edges of its own
-clock.
+The minimum low time covers the reset pulse width of the synchronizer flops
+(``DFFASRHQNx1``), which at SS is 28.1 to 30.2 ps for a 5 ps edge and 161 ps for a
+160 ps edge. A shorter pulse can leave a synchronizer cleared, not cleared or
+metastable, and then reset only part of its domain.
+
+At power-up both resets are asserted, and ``rst_n`` is released only after both clocks
+have run for at least four ``cfg_clk`` cycles. The handshake registers reset
+synchronously, so each keeps its power-up value until its own clock has run. After
+power-up either reset may be asserted alone at any time, and what each does is stated
+in :doc:`interface`. Each reset is released only by edges of its own clock.
 
 The latest clock arrival at any flop, tile flops included, is at most 595 ps after the
 ``clk`` pin at SS with 5% OCV, and the skew over all core flops is at most 100 ps. The
@@ -492,6 +499,8 @@ After a core reset:
 
 #. ``CORE_RESET_FLAG`` reads 1. The active set is zero, the shadow set is kept, and a
    running capture has stopped.
+#. Poll ``STATUS`` until ``CORE_IN_RESET`` and ``CLEAR_PENDING`` both read 0, so that
+   the clear below is one that clears the flag.
 #. Write ``CONTROL.CLEAR_RESET_FLAG`` and poll until ``CLEAR_PENDING`` reads 0.
 #. Write ``CONTROL.COMMIT`` and poll until ``COMMIT_PENDING`` reads 0.
 #. Read ``CORE_RESET_FLAG``. If it reads 1, another core reset came in between, so

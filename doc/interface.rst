@@ -182,8 +182,9 @@ these cases:
 * a write to ``CAPTURE_STRIDE`` while ``STATUS.CAPTURE_PENDING`` is set waits until it
   clears (release 1.2).
 
-Every other transfer is acknowledged within two ``cfg_clk`` cycles of the request.
-Firmware that may hold the core in reset reads ``STATUS`` before such a write, because
+A delayed write is acknowledged in the cycle after the first one in which its flag
+reads 0. Every other transfer is acknowledged in the cycle after the one in which its
+request is first presented. Firmware that may hold the core in reset reads ``STATUS`` before such a write, because
 the pending operation completes only after the core reset ends.
 
 Registers
@@ -257,15 +258,23 @@ undefined until firmware writes them.
 
 The status bits are as follows. The pending flags are set by a ``CONTROL`` or
 ``CAPTURE_READ`` write and clear when the core has carried out the operation. They
-reset to 0 with the control domain.
+reset to 0 with the control domain. ``COMMIT_PENDING``, ``CAPTURE_PENDING`` and
+``CLEAR_PENDING`` clear within 12 ``cfg_clk`` cycles while the core is out of reset.
+``READ_PENDING`` clears within 12 ``cfg_clk`` cycles of the first core cycle that is
+out of reset, four ``cfg_clk`` cycles or more after the ``CAPTURE_READ`` acknowledge,
+and free of capture writes to the addressed SRAM. ``CORE_RESET_FLAG`` and
+``CAPTURE_BUSY`` are undefined until two ``cfg_clk`` cycles after the first ``clk``
+edge with ``rst_n`` low.
 
 * ``CORE_IN_RESET`` is the core's synchronized reset seen through a synchronizer. It
-  is 1 while the core is in reset and for a few ``cfg_clk`` cycles after.
+  reads 1 from two ``cfg_clk`` cycles after ``rst_n`` falls until two ``cfg_clk``
+  cycles after the core leaves reset. A core reset that no ``cfg_clk`` edge samples
+  may not show in it, and ``CORE_RESET_FLAG`` reports such a reset.
 * ``CORE_RESET_FLAG`` is kept in the core domain. Every core reset sets it, and only a
-  completed ``CLEAR_RESET_FLAG`` clears it. A control reset leaves it as it is.
-  Firmware reads it through a synchronizer, so a core reset of any length is seen.
-  When it is set, the active configuration was returned to zero after the last clear
-  and firmware commits again.
+  ``CLEAR_RESET_FLAG`` clears it, as Resets states. A control reset leaves it as it is.
+  Firmware reads it through a synchronizer, so a core reset of the minimum length or
+  longer is seen. When it is set, a core reset has returned the active configuration
+  to zero since the flag was last cleared, and firmware commits again.
 * ``CAPTURE_BUSY`` is 1 from the start of a capture until its last word is written to
   the SRAMs. It reads 0 after a core reset. It reads 1 no later than
   ``CAPTURE_PENDING`` reads 0, so firmware that waits for both to be 0 never ends its
@@ -276,15 +285,14 @@ Commit
 
 Coefficients, thresholds and levels are written to the shadow set and take effect
 together when firmware writes ``CONTROL.COMMIT``. The write is acknowledged at once and
-sets ``COMMIT_PENDING``. The core copies the whole shadow set in one core cycle and
-``COMMIT_PENDING`` clears within 12 ``cfg_clk`` cycles while the core is out of reset.
+sets ``COMMIT_PENDING``. The core copies the whole shadow set in one core cycle.
 
 The new coefficients and the new thresholds and levels apply from the same word
 onwards. Every valid word is filtered and sliced with one configuration, either the
 old one or the new one, and all words after the first new one use the new one. The
 first word that uses the new configuration is one presented on ``adc_data`` after the
-``COMMIT`` write was acknowledged. Which one it is depends on the clock phase, so
-the exact word is not specified.
+``COMMIT`` write that set ``COMMIT_PENDING`` was acknowledged. Which one it is depends
+on the clock phase, so the exact word is not specified.
 
 Shadow writes wait while ``COMMIT_PENDING`` is set, so the committed set is exactly the
 one that was in the shadow registers when ``COMMIT`` was written.
@@ -317,10 +325,11 @@ counted. With S = 0 every valid word is recorded, which is the capture of releas
      - ``dec_symbols[127:0]`` of the same word
 
 The first captured word is one presented on ``adc_data`` after the ``CAPTURE_START``
-write was acknowledged. At every address all five SRAMs hold one and the same word.
-A ``CAPTURE_START`` while a capture runs restarts it: the new capture writes from
-address 0 with the next words and its own stride, and addresses written by the earlier
-one are overwritten as the new one reaches them.
+write that set ``CAPTURE_PENDING`` was acknowledged. At every address all five SRAMs
+hold one and the same word. A ``CAPTURE_START`` written while a capture runs and no
+start is pending restarts it: the new capture writes from address 0 with the next words
+and its own stride, and addresses written by the earlier one are overwritten as the new
+one reaches them.
 
 The stride of a capture is the value that ``CAPTURE_STRIDE`` held when
 ``CAPTURE_START`` was written, because a stride write waits while the start is pending.
@@ -330,10 +339,10 @@ is in the control domain and returns to zero with a control reset only.
 Firmware reads a captured word by writing ``CAPTURE_READ`` with the SRAM number and
 address. ``READ_PENDING`` is set at once. The core reads the SRAM in the first cycle in
 which that SRAM is not written by a capture, and ``READ_PENDING`` clears once the word
-is in ``CAPTURE_DATA0`` to ``CAPTURE_DATA3``. A capture writes at most 256 records, so
-a read never waits without bound while words arrive. With S above 0 the SRAMs are free
-in the cycles of skipped words, so reads during a capture wait at most one record of
-their group. SRAM numbers 5 to 7
+is in ``CAPTURE_DATA0`` to ``CAPTURE_DATA3``. A read therefore waits at most until the
+running capture ends, and a ``CAPTURE_START`` written meanwhile restarts the capture
+and extends the wait. With S above 0 the SRAMs are free in the cycles of skipped words,
+so reads during a capture wait at most one record of their group. SRAM numbers 5 to 7
 load zero into the holding register. Reads of ``CAPTURE_DATA`` while ``READ_PENDING``
 is set return the previous word.
 
@@ -341,7 +350,8 @@ Resets
 ------
 
 Each domain has its own reset. No port accepts a transfer while the logic behind it
-is in reset.
+is in reset. The minimum length of each reset and their order at power-up are given in
+:doc:`integration`.
 
 Core reset alone (``rst_n``):
 
@@ -355,14 +365,15 @@ Core reset alone (``rst_n``):
   outputs of a zero configuration are symbol 00 and error sign 0.
 * ``CORE_RESET_FLAG`` is set. The shadow set, the SRAM contents and the control port
   are not touched.
-* A pending commit, capture start or capture read is answered in the first core cycle
-  after the reset, so a set committed during the reset applies from the first accepted
-  word. A request that was in progress when the reset arrived is answered again after
-  it. These operations are idempotent, so a repeat has the same result as one
-  completion.
-* A pending ``CLEAR_RESET_FLAG`` that is still raised when the core reset ends was
-  written before that reset. It completes without clearing the flag, so the flag
-  reports the reset.
+* A commit, capture start or capture read acknowledged at least four ``cfg_clk`` cycles
+  before ``rst_n`` rises is answered in the first core cycle after the reset, so a set
+  committed then applies from the first accepted word. One acknowledged later may be
+  answered a few cycles after the reset, as if written just after it. A request that
+  was in progress when the reset arrived is answered again after it. These operations
+  are idempotent, so a repeat has the same result as one completion.
+* A ``CLEAR_RESET_FLAG`` acknowledged before ``rst_n`` rises never clears the flag that
+  the reset set. One acknowledged once ``CORE_IN_RESET`` reads 0, with no clear pending
+  from before, clears it. One acknowledged between the two may or may not clear it.
 
 Control reset alone (``cfg_rst_n``):
 
@@ -389,9 +400,13 @@ Requests that meet
      - The write waits until the commit completes
    * - ``COMMIT`` written while a commit is pending
      - No further effect. One commit of the shadow set completes
+   * - ``CAPTURE_START`` or ``CLEAR_RESET_FLAG`` written while its pending flag is set
+     - No further effect. One operation completes, and a capture's first word may
+       precede the second write
    * - ``COMMIT`` written during a core reset
-     - Acknowledged at once. The commit completes after the reset ends, so the new set is
-       active from the first words after the reset
+     - Acknowledged at once. The commit completes after the reset ends and applies as
+       Resets states, unless a commit written before the reset is still pending. The two
+       are then one commit, which follows the row Core reset during a commit
    * - Core reset during a commit
      - The commit completes after the reset, so the set is active when ``COMMIT_PENDING``
        clears. A reset that starts within two ``cfg_clk`` cycles before the flag clears
@@ -400,7 +415,7 @@ Requests that meet
    * - Control reset during a commit
      - ``COMMIT_PENDING`` clears. The active set is either the old or the new set as a
        whole. Firmware commits again
-   * - ``CAPTURE_START`` during a capture
+   * - ``CAPTURE_START`` during a capture, with no start pending
      - The capture restarts from address 0
    * - ``CAPTURE_START`` during a capture, with a new stride written in between
      - The capture restarts from address 0 with the new stride on both the sample and
@@ -429,8 +444,8 @@ Requests that meet
    * - Control reset during a capture
      - The capture runs to its end with its stride. ``CAPTURE_STRIDE`` reads 0
    * - ``CLEAR_RESET_FLAG`` and a core reset together
-     - The reset wins and the flag stays set, also when the clear was pending during the
-       reset
+     - The flag reports the reset. Which clears leave it set and which clear it is given
+       under Resets, core reset alone
 
 Scan
 ----

@@ -518,11 +518,24 @@ Commit, capture start, the flag clear and capture reads each cross from ``cfg_cl
 ``clk`` through ``ffe_handshake``, a four-phase level handshake with ``ffe_sync`` on
 request and acknowledge. The requester raises its request only while it sees the
 acknowledge low, and every operation behind a request can be repeated without harm.
-A pending request stays raised through a core reset, so the core answers it in its first
-cycle out of reset and a set committed during the reset applies from the first accepted
-word. An acknowledge seen while the core-in-reset status is high is not accepted, and the
-request is answered again after the reset. A flag clear that is still raised when a core
-reset ends completes without clearing, because it was written before that reset.
+The request register rises one ``cfg_clk`` cycle after the acknowledge of the write that
+sets the pending flag, or up to three while the previous handshake of the same kind
+returns to zero, and then passes two synchronizer flops, up to three core cycles. A
+pending request stays raised through a core reset, so a request acknowledged at least
+four ``cfg_clk`` cycles (20 ns) before ``rst_n`` rises has crossed before the core
+leaves reset, and the core answers it in its first cycle out of reset. An acknowledge
+seen while the core-in-reset status is high is not accepted, and the request is answered
+again after the reset.
+
+The core does not act on a flag clear that reaches it in its first 24 cycles out of
+reset. Such a clear completes without clearing the flag, so the flag keeps reporting the
+reset. At 1.0 GHz and 200 MHz a clear acknowledged before ``rst_n`` rose reaches the
+core by its 17th cycle out of reset (up to three ``cfg_clk`` cycles to the request
+register and three core cycles through the synchronizer). A clear written after
+``CORE_IN_RESET`` reads 0 reaches it from the 30th cycle at the earliest, because that
+bit falls two ``cfg_clk`` cycles after the core leaves reset and the ``STATUS`` read and
+the ``CONTROL`` write follow. The hold-off of 24 cycles lies between the two.
+
 The shadow set and the 128-bit read word are qualified data. The receiving side samples
 them only after its synchronized request or acknowledge, and the sending side holds them
 until the handshake completes. The core-in-reset status and the core-reset flag reach the
