@@ -18,7 +18,7 @@ include $(filter-out mk/flow_tile.mk mk/flow_top.mk,$(sort $(wildcard mk/*.mk)))
 # full when the step fails. A failed step stops only the steps that need its results.
 # The closing line counts the steps, with those not run among the failed. The thread
 # counts keep the steps together within about 12 of the CI machine's 15 cores: 4 for
-# the tile flow, 6 for the mutants, 3 for the capture stride ECO's bench and mutants, 2
+# the tile flow, 6 for the mutants, 3 for the reset flag ECO's bench and mutants, 2
 # for the tile's early run, 1 for each trial view and 6 for the top's early run, which
 # comes last. Global placement of the tile gives
 # the same database on 4 threads as on 8.
@@ -98,26 +98,27 @@ top-synth-early:
 	  $(addprefix -j ,$(TOP_EARLY_JOBS)) --out build/signoff-early-top-synth
 
 # FULL BUILD AND SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off runs and the project's own
-# checks, then release 1.2's capture stride ECO on release 1.1's final top, with its
-# own checks and sign-off run. The tile runs first, because the top takes its views and its sign-off report.
+# The tile from a clean checkout to GDS with its checks and sign-off run, release 1.1's
+# top to GDS, the ECOs on it in order, and the delivered top, the last ECO's, with its
+# own checks, views and sign-off run. Release 1.1's top and the capture stride's are
+# only the starts of the ECOs, so they are built but not judged here.
 # Run as make -j 3 signoff: the tile's checks and sign-off then run beside the top's
-# synthesis and placement, and the top's checks, scan flush and views side by side. The
-# edges below order the targets that read another's results; they are added only for
-# this goal, so that a target made on its own does not remake the stages before it.
-# The top's stamps wait for the tile's views, since their digest reads the tile LEF.
+# synthesis and placement and the ECOs' synthesis, and the delivered top's checks, scan
+# flush and views side by side. The edges below order the targets that read another's
+# results; they are added only for this goal, so that a target made on its own does not
+# remake the stages before it. The top's stamps wait for the tile's views, since their
+# digest reads the tile LEF.
 .PHONY: signoff views
 # Each level's full run adds its row to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
-signoff: tile-signoff scan-flush-tile four-state top-route top-checks scan-flush-top views eco
-	signoff run signoff/moldavite_ffe.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-top-full
+signoff: tile-signoff scan-flush-tile eco
+	python3 scripts/view_ports.py $(TILE_VIEWS)/ffe_tile.lef $(TILE_VIEWS)/ffe_tile.v ffe_tile
 	$(MAKE) --no-print-directory -j 3 eco-signoff
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-top-stamps top-synth scan-flush-tile: tile-views
-top-checks scan-flush-top: top-route
+top-stamps top-synth scan-flush-tile eco-capture-stride-synth: tile-views
 $(ECO_RESULTS)/1_2_yosys.v: tile-views
-$(ECO_START): | top-route
+eco-capture-stride: top-route eco-capture-stride-synth eco-synth
 endif
 
 # HAND-OFF VIEWS

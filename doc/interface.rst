@@ -372,8 +372,10 @@ Core reset alone (``rst_n``):
   was in progress when the reset arrived is answered again after it. These operations
   are idempotent, so a repeat has the same result as one completion.
 * A ``CLEAR_RESET_FLAG`` acknowledged before ``rst_n`` rises never clears the flag that
-  the reset set. One acknowledged once ``CORE_IN_RESET`` reads 0, with no clear pending
-  from before, clears it. One acknowledged between the two may or may not clear it.
+  the reset set. One acknowledged 25 ns or more after ``rst_n`` rises, with no clear
+  pending from before and no core reset since, clears it, as does one written after
+  ``STATUS`` has shown ``CORE_IN_RESET`` at 1 and then at 0. One acknowledged between
+  these may or may not clear it.
 
 Control reset alone (``cfg_rst_n``):
 

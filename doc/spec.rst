@@ -531,10 +531,13 @@ The core does not act on a flag clear that reaches it in its first 24 cycles out
 reset. Such a clear completes without clearing the flag, so the flag keeps reporting the
 reset. At 1.0 GHz and 200 MHz a clear acknowledged before ``rst_n`` rose reaches the
 core by its 17th cycle out of reset (up to three ``cfg_clk`` cycles to the request
-register and three core cycles through the synchronizer). A clear written after
-``CORE_IN_RESET`` reads 0 reaches it from the 30th cycle at the earliest, because that
-bit falls two ``cfg_clk`` cycles after the core leaves reset and the ``STATUS`` read and
-the ``CONTROL`` write follow. The hold-off of 24 cycles lies between the two.
+register and three core cycles through the synchronizer). One acknowledged 25 ns or
+more after ``rst_n`` rose reaches it from the 28th cycle, because the request register
+rises a ``cfg_clk`` cycle after the acknowledge and the core leaves reset at most 3 ns
+after ``rst_n`` rises. One written after ``STATUS`` has shown ``CORE_IN_RESET`` at 1 and
+then at 0 reaches it from the 26th, because that bit falls two ``cfg_clk`` cycles after
+the core leaves reset and the ``STATUS`` read and the ``CONTROL`` write follow. The
+hold-off of 24 cycles lies between these bounds.
 
 The shadow set and the 128-bit read word are qualified data. The receiving side samples
 them only after its synchronized request or acknowledge, and the sending side holds them

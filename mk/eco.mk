@@ -1,8 +1,18 @@
-# RELEASE 1.2 ECO: CAPTURE STRIDE
+# ECOS ON RELEASE 1.1'S TOP
 # Release 1.1's RTL, testbench and model stay as they are, so that make rebuilds its
-# top. The ECO's changes are patches in eco/capture_stride, applied here to a copy.
-ECO_SOURCES := build/eco/capture_stride
-ECO_PATCHES := $(sort $(wildcard eco/capture_stride/*.patch))
+# top. Each ECO's changes are a patch set in eco/, and its copy of the sources carries
+# the sets of the ECOs before it as well, applied in order. The ECOs run one after the
+# other, each on the final top of the one before: the capture stride (release 1.2) on
+# release 1.1's top, and the reset flag mend on the capture stride's. ECO_NAME names
+# the ECO that a target makes or judges, ECO_SETS its patch sets and ECO_START its
+# start. They default to the last ECO, whose top is the one delivered.
+CAPTURE_STRIDE_FINAL := $(CURDIR)/build/eco_capture_stride/flow/results/asap7/moldavite_ffe/base/6_final.odb
+ECO_NAME    ?= reset_flag
+ECO_SETS    ?= capture_stride reset_flag
+ECO_START   ?= $(CAPTURE_STRIDE_FINAL)
+ECO_ANCHORS ?= clear_wait=clear_armed
+ECO_SOURCES := build/eco/$(ECO_NAME)
+ECO_PATCHES := $(foreach set,$(ECO_SETS),$(sort $(wildcard eco/$(set)/*.patch)))
 
 .PHONY: eco-sources
 eco-sources:
@@ -21,22 +31,21 @@ eco-check: eco-sources
 	cd $(ECO_SOURCES)/model && OMP_NUM_THREADS=1 PYTHONPYCACHEPREFIX=$(CURDIR)/build/eco_model_cache \
 	  python3 -m unittest test_ffe_model > $(CURDIR)/build/eco_model.log 2>&1 || { cat $(CURDIR)/build/eco_model.log; exit 1; }
 	tail -n 3 build/eco_model.log
-	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=designs/moldavite_ffe_capture_stride.json \
-	  FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_capture_stride
-	signoff run signoff/moldavite_ffe_capture_stride.toml --only lock,design,bench,coverage,mutants \
-	  $(addprefix -j ,$(ECO_MUTANT_JOBS)) --out $(SIGNOFF_OUT)/capture-stride-mutants
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=designs/moldavite_ffe_$(ECO_NAME).json \
+	  FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_$(ECO_NAME)
+	signoff run signoff/moldavite_ffe_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants \
+	  $(addprefix -j ,$(ECO_MUTANT_JOBS)) --out $(SIGNOFF_OUT)/$(ECO_NAME)-mutants
 
 # ECO STAGES
-# Each stage writes one result under build/eco_capture_stride and runs again when that
-# result is missing or older than the scripts and results that it reads. The start is
-# release 1.1's final top, which make rebuilds from this checkout.
-ECO_WORK      := $(CURDIR)/build/eco_capture_stride
+# Each stage writes one result under build/eco_NAME and runs again when that result is
+# missing or older than the scripts and results that it reads. The start is the final
+# top of the ECO before, which make rebuilds from this checkout.
+ECO_WORK      := $(CURDIR)/build/eco_$(ECO_NAME)
 ECO_SYNTH     := $(ECO_WORK)/synth
 ECO_PATCH     := $(ECO_WORK)/patch
 ECO_FLOW      := $(ECO_WORK)/flow
 ECO_RESULTS   := $(ECO_FLOW)/results/asap7/moldavite_ffe/base
 ECO_REPORTS   := $(ECO_FLOW)/reports/asap7/moldavite_ffe/base
-ECO_START     ?= $(TOP_RESULTS)/6_final.odb
 ECO_CORES     ?= 8
 ECO_NLDM      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS      := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT,$(wildcard $(ECO_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
@@ -47,26 +56,28 @@ ECO_ORFS       = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/moldavite_ffe/config.mk NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 ECO_RUN        = $(ECO_ORFS) WORK_HOME=$(ECO_FLOW) run
 
-.PHONY: eco-synth eco-patch eco-place eco-route eco
+.PHONY: eco-synth eco-patch eco-place eco-route
 
 # SYNTHESIS OF THE PATCHED RTL
 # The top's own synthesis, on the patched copy, in a work folder of its own.
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
-$(ECO_RESULTS)/1_2_yosys.v: $(wildcard eco/capture_stride/*.patch) $(wildcard rtl/*.sv) flow/moldavite_ffe/config.mk
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_PATCHES) $(wildcard rtl/*.sv) flow/moldavite_ffe/config.mk
 	$(MAKE) --no-print-directory eco-sources
 	rm -rf $(ECO_SYNTH)
 	$(ECO_ORFS) WORK_HOME=$(ECO_SYNTH) RTL_DIR=$(CURDIR)/$(ECO_SOURCES)/rtl synth
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SYNTH)/results/asap7/moldavite_ffe/base/1_2_yosys.v $@
 
-# The start is the top's final database, which make signoff routes first; made alone,
-# the ECO stops here when it is missing.
+# The start is a final database that make signoff routes first; made alone, the ECO
+# stops here when it is missing.
 $(ECO_START):
 	@test -f $@ || { echo "eco: no start database $@, make top-route first"; exit 1; }
 
 # FUNCTIONAL PATCH
 # flow/moldavite_ffe/eco_patch.py: the changed and new registers' cones, proved by z3,
-# with the new registers made scan flops in the nearest chains of their clocks.
+# with the new registers made scan flops in the nearest chains of their clocks. A new
+# register is placed at the start's register of the same unit and name stem, or at the
+# register that ECO_ANCHORS names for its stem (stem=register).
 eco-patch: $(ECO_PATCH)/7_1_patch.odb
 $(ECO_PATCH)/7_1_patch.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCRIPTS)/eco_patch.py $(ECO_SCRIPTS)/eco_netlist.py \
   $(ECO_SCRIPTS)/eco_flatten.tcl
@@ -74,7 +85,7 @@ $(ECO_PATCH)/7_1_patch.odb: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCRIPT
 	ECO_LIBS='$(ECO_LIBS)' ECO_SYNTH_NETLIST=$< ECO_NEW_JSON=$(ECO_PATCH)/resynthesized.json \
 	  yosys -q -c $(ECO_SCRIPTS)/eco_flatten.tcl -l $(ECO_PATCH)/flatten.log > /dev/null
 	ECO_LIBS='$(ECO_LIBS)' ECO_WORK=$(ECO_PATCH) ECO_START_ODB=$(ECO_START) ECO_NEW_JSON=$(ECO_PATCH)/resynthesized.json \
-	  ECO_PATCH_ODB=$@ ECO_PATCH_REPORT=$(ECO_PATCH)/patch.rpt \
+	  ECO_PATCH_ODB=$@ ECO_PATCH_REPORT=$(ECO_PATCH)/patch.rpt ECO_NAME_PREFIX=eco_$(ECO_NAME) ECO_ANCHORS='$(ECO_ANCHORS)' \
 	  openroad -python -exit $(ECO_SCRIPTS)/eco_patch.py > $(ECO_PATCH)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCH)/patch.log; exit 1; }
 	grep -v "^new \|^changed " $(ECO_PATCH)/patch.rpt | grep -v "gates copied" || true
 
@@ -92,7 +103,9 @@ $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.
 # any violations left are routed again in further rounds, each in a session of its
 # own, up to ECO_ROUTE_ROUNDS rounds; a database with violations after the last one
 # stops the ECO. ECO_ROUTE copies the database when its list names no net.
-ECO_ROUTE_CORES  ?= 8
+# Release 1.2 routed the capture stride on 8 threads, which it keeps, so that its top is
+# rebuilt exactly. The last ECO's routes take 12.
+ECO_ROUTE_CORES  ?= 12
 ECO_ROUTE_ROUNDS ?= 5
 ECO_ROUTE = ( if ! grep -q . $(2); then cp $(1) $(3); exit 0; fi; \
 	input=$(1); nets=$(2); \
@@ -124,7 +137,7 @@ ECO_REPAIR_PLACE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_extract.tc
 	  ECO_EXTRACT_ODB=$(1) ECO_EXTRACT_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$(4)_$(2) \
 	  ECO_CORNER=$(2) ECO_REPAIR_IN=$(1) ECO_REPAIR_SPEF=$(ECO_PATCH)/repair_$(4)_$(2).spef \
-	  ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_NAME_PREFIX=eco_capture_stride \
+	  ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_NAME_PREFIX=eco_$(ECO_NAME) \
 	  ECO_REPAIR_OUT=$(ECO_PATCH)/repair_$(4)_$(2).odb \
 	  ECO_REPAIR_NEW=$(ECO_PATCH)/repair_$(4)_$(2).txt ECO_REPAIR_WORK=$(ECO_PATCH) && \
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS)/eco_place.tcl RUN_LOG_NAME_STEM=eco_place_$(4)_$(2) \
@@ -158,7 +171,7 @@ $(ECO_PATCH)/7_8_slow.odb: $(ECO_PATCH)/7_7_fast.odb
 # FINISH
 # The repaired top becomes the ECO's 6_1_fill.odb, and the flow's own final report and
 # GDS merge write 6_final.* from it.
-eco: $(ECO_RESULTS)/6_final.gds
+eco-stages: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_8_slow.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $< $(ECO_RESULTS)/6_1_fill.odb
@@ -169,9 +182,24 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_PATCH)/7_8_slow.odb
 	ECO_START_ODB=$(ECO_START) ECO_NETS_ODB=$(ECO_RESULTS)/6_final.odb ECO_NETS_FILE=$(ECO_RESULTS)/changed_nets.txt \
 	  openroad -python -exit $(ECO_SCRIPTS)/eco_nets.py 2>&1 | grep "^ECO nets"
 
+# ALL ECOS IN ORDER
+# make eco runs the capture stride's stages, with release 1.2's settings, and then the
+# last ECO's. The reset flag mend places its hold-off counter at the register that it
+# arms.
+CAPTURE_STRIDE_SETTINGS := ECO_NAME=capture_stride ECO_SETS=capture_stride ECO_START=$(TOP_RESULTS)/6_final.odb ECO_ANCHORS= \
+  ECO_ROUTE_CORES=8
+
+.PHONY: eco eco-stages eco-capture-stride eco-capture-stride-synth
+eco-capture-stride:
+	$(MAKE) --no-print-directory $(CAPTURE_STRIDE_SETTINGS) eco-stages
+eco-capture-stride-synth:
+	$(MAKE) --no-print-directory $(CAPTURE_STRIDE_SETTINGS) eco-synth
+eco: eco-capture-stride
+	$(MAKE) --no-print-directory eco-stages
+
 # CHECKS, VIEWS AND SIGN-OFF OF THE ECO'D TOP
 # The top's own checks and scan flush, run on the ECO's results, and its hand-off views
-# in build/eco_capture_stride/flow/views.
+# in build/eco_NAME/flow/views. The delivered top is the last ECO's, reset_flag.
 ECO_VIEWS := $(ECO_FLOW)/views
 
 .PHONY: eco-checks eco-scan-flush eco-views eco-signoff
@@ -179,19 +207,20 @@ eco-checks:
 	$(MAKE) --no-print-directory top-checks TOP_RESULTS=$(ECO_RESULTS) TOP_REPORTS=$(ECO_REPORTS)
 
 eco-scan-flush:
-	$(MAKE) --no-print-directory scan-flush-top SCAN_TOP_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=build/checks_capture_stride
+	$(MAKE) --no-print-directory scan-flush-top SCAN_TOP_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=build/checks_$(ECO_NAME)
 
 eco-views:
 	$(MAKE) --no-print-directory top-views TOP_RESULTS=$(ECO_RESULTS) TOP_VIEWS=$(ECO_VIEWS)
 	python3 scripts/view_ports.py $(ECO_VIEWS)/moldavite_ffe.lef $(ECO_VIEWS)/moldavite_ffe.v moldavite_ffe
 
 # Made alone, the checks and views read the ECO's results as they are; for
-# eco-signoff they wait until the ECO's stages are made.
+# eco-signoff they wait until the ECO's stages are made. ECO_NAME names the ECO'd top
+# that they judge.
 ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
-eco-checks eco-scan-flush eco-views: eco
+eco-checks eco-scan-flush eco-views: eco-stages
 endif
-eco-signoff: eco eco-check eco-checks eco-scan-flush eco-views
-	signoff run signoff/moldavite_ffe_capture_stride.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-capture-stride-full
+eco-signoff: eco-stages eco-check eco-checks eco-scan-flush eco-views
+	signoff run signoff/moldavite_ffe_$(ECO_NAME).toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-$(ECO_NAME)-full
 
 # PICTURES OF THE ECO
 # The ECO'd top with the nets that the ECO routed and its new cells highlighted, and a
@@ -206,5 +235,5 @@ eco-image:
 	for v in "" _zoom; do \
 	  convert $(ECO_REPORTS)/eco$$v.png -colors 16 -strip \
 	    -set comment "Generated by make eco-image from the ECO'd moldavite_ffe database" \
-	    PNG8:doc/images/moldavite_ffe_eco_capture_stride$$v.png || exit 1; \
+	    PNG8:doc/images/moldavite_ffe_eco_$(ECO_NAME)$$v.png || exit 1; \
 	done

@@ -433,6 +433,7 @@ for inst in block.getInsts():
         if root:
             chained_by_domain.setdefault(root, []).append(inst)
 
+anchors = dict(pair.split("=", 1) for pair in env.get("ECO_ANCHORS", "").split())
 new_registers = sorted(plan["flops"].items())
 added_to_chain = {}
 for name, cell in new_registers:
@@ -445,8 +446,13 @@ for name, cell in new_registers:
     anchor_cell = next((flop for reg, flop in sorted(start_flop_of.items()) if reg.startswith(unit + ".")), None)
     sibling = name.replace("_stride", "_active").replace("_skip", "_active").replace("_running", "_active")
     anchor_cell = start_flop_of.get(re.sub(r"\[[0-9]+\]$", "", sibling), anchor_cell)
+    stem = re.sub(r"\[[0-9]+\]$", "", name)
+    if stem in anchors:
+        anchor_cell = start_flop_of.get(anchors[stem], anchor_cell)
     if name.startswith("u_regs.capture_stride"):
         anchor_cell = start_flop_of.get(name.replace("capture_stride", "capture_read_address"), anchor_cell)
+    if anchor_cell is None:
+        raise RuntimeError(f"register {name} has no register of the start to be placed at")
     x, y = start_inst(anchor_cell).getLocation()
     inst.setLocation(x, y)
     def distance(flop):
