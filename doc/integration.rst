@@ -534,6 +534,10 @@ these matter most:
 - Release 1.1 (lower power) is cut at commit ``c16252c`` (``release-1.1k``), and
   release 1.2 (the capture stride, an ECO on release 1.1's top) at commit ``e861e7f``
   (``release-1.2``). Figures in these notes that name no run are release 1.0's. The
-  views of release 1.2 are those of the ECO'd top (``make eco-views``, into
-  ``build/eco_capture_stride/flow/views/``).
+  views of release 1.2 are those of the ECO'd top, written by ``make eco-views`` at
+  that commit into ``build/eco_capture_stride/flow/views/``.
+- On main, the reset flag mend is a second ECO on release 1.2's top. Its top is the one
+  delivered from main, with views in ``build/eco_reset_flag/flow/views/``, but it is
+  not yet released or signed off. Release 1.1's top and the capture stride top are
+  built only as the starts of the ECOs.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

@@ -1,6 +1,44 @@
 Releases
 ========
 
+On main after 1.2: the reset flag mend
+--------------------------------------
+
+What changes
+~~~~~~~~~~~~
+A ``CLEAR_RESET_FLAG`` acknowledged while ``rst_n`` was low, up to a few ns before it
+rose, or just before a short core reset, reached the core after it had left reset and
+cleared the flag that the reset set, so firmware missed the reset. The core now ignores
+a clear that reaches it in its first 24 cycles out of reset. A clear acknowledged before
+``rst_n`` rises never clears the flag that the reset set, and one acknowledged 25 ns or
+more after it does (:doc:`interface`, Resets; the derivation is in :doc:`spec`,
+Crossings).
+
+- The RTL change (a 5-bit count that arms the clear) and the testbench's ``reset_flag``
+  run are the patch set ``eco/reset_flag``, applied after ``eco/capture_stride`` by
+  ``make eco-sources``. Release 1.1's RTL, testbench and model stay as they are.
+- The ``reset_flag`` run sweeps the rise of ``rst_n`` and short resets of 0.3 to 4 ns
+  across the clear's crossing, with second clears 0 to 4 ``cfg_clk`` cycles after a
+  first, and checks that clears written 23 to 28 ns after a short reset, or as soon as
+  ``CORE_IN_RESET`` reads 0, clear the flag. On release 1.2's RTL it fails (76 of its
+  points report the flag at 0); on the mend it passes.
+- The ECO runs on release 1.2's final top, which ``make signoff`` rebuilds first, with
+  the same stages and margins as the capture stride's and its own sign-off
+  configuration (``signoff/moldavite_ffe_reset_flag.toml``).
+- ``make signoff`` now judges the tile and this top only. Release 1.1's top and the
+  capture stride top are built as the starts of the ECOs and are not delivered.
+
+Status
+~~~~~~
+Not released. ``make eco-check`` on the patched copy passes in CI (16 bench items, 100%
+line and branch coverage, 96.7% of mutants killed). The survivor starts the hold-off
+count at 8, a hold-off of 16 cycles; in RTL simulation at the port clocks any hold-off
+from 12 to 32 cycles passes every test that keeps to the interface, and 24 leaves room
+for metastable synchronizer stages (``runs/moldavite_ffe-eco-6.rst``). The ECO's stages
+ran as a trial on release 1.1's rebuilt top. The ECO on the capture stride top, the
+delivered top's checks, views, power and sign-off, and the release run are still to
+run.
+
 Release 1.2
 -----------
 

@@ -471,3 +471,16 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 (sign-off's windows)
      - 234 cells added
+   * - ``moldavite_ffe-eco-6``
+     - top
+     - reset flag mend: the ``reset_flag`` bench run fails on release 1.2's RTL (76
+       points) and passes on the mend; ``make eco-check`` PASS (96.7% of mutants, one
+       equivalent survivor); release 1.2's start rebuilt with its lines; the mend's
+       stages as a trial on release 1.1's rebuilt top (27 patch cells, 2 removed, no
+       start cell moved)
+     - +10.0 (trial, repair session at SS)
+     -
+     - see record
+     -
+     - 0 (route of the touched nets)
+     - see record

@@ -23,9 +23,11 @@ gds = "$eco_results/6_final.gds"
 [frozen]
 start = "$start_results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The five registers of the hold-off count join the clock tree as sinks.
-except = ["clear_wait*"]
-reason = "registers of the reset flag's hold-off count are new clock sinks"
+# The five registers of the hold-off count join the clock tree as sinks. The two gates
+# of clear_armed's old next state (_393_, _395_) have no load after the patch and are
+# removed; eco_patch.py lists them in build/eco_reset_flag/patch/patch.json.
+except = ["clear_wait*", "_393_", "_395_"]
+reason = "registers of the hold-off count are new clock sinks; gates of the replaced next-state cone are swept as dead"
 
 # RELEASE 1.1 SEEDS
 # The bench holds twelve runs at most: release 1.1's eight tests, the stride's three and

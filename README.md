@@ -17,14 +17,39 @@ SIGNOFF PASS on the tile, on release 1.1's top and on the ECO'd top**
 (`runs/release-1.2.rst`). Release 1.2 adds `CAPTURE_STRIDE` (0x020), with which a
 capture of 256 records spans up to 65,536 valid words, as a functional ECO on release
 1.1's final top, as the specification asks for a late change: release 1.1's RTL,
-testbench, model and scripts are unchanged, the change is the patch set in
-`eco/capture_stride/`, and `make signoff` rebuilds release 1.1, signs it off, runs the
-ECO's stages (`mk/eco.mk`) and signs the ECO'd top off with its own configuration
-(`signoff/moldavite_ffe_capture_stride.toml`, with a `[frozen]` table). The ECO added
-234 cells (at most 400), moved none of the start's, and rerouted 400 nets (at most
-1,000); the ECO'd top reads +29.2 ps setup at SS and +5.2 ps hold at FF in sign-off,
-+12.8 and +5.2 ps in flat timing, and `power_mw` 139.09 mW (at most 139.5). Latency (6
-cycles) and throughput (64 symbols a cycle) are unchanged.
+testbench, model and scripts are unchanged, and the change is the patch set in
+`eco/capture_stride/`. The ECO added 234 cells (at most 400), moved none of the
+start's, and rerouted 400 nets (at most 1,000); the ECO'd top reads +29.2 ps setup at
+SS and +5.2 ps hold at FF in sign-off, +12.8 and +5.2 ps in flat timing, and
+`power_mw` 139.09 mW (at most 139.5). Latency (6 cycles) and throughput (64 symbols a
+cycle) are unchanged.
+
+**Main after release 1.2: the reset flag mend, not yet released.** A
+`CLEAR_RESET_FLAG` acknowledged in the last few `cfg_clk` cycles before `rst_n` rose, or
+just before a short core reset, could clear the flag that the reset set. The core now
+ignores a clear that reaches it in its first 24 cycles out of reset
+(`doc/spec.rst`, Crossings), and the interface states the rule once
+(`doc/interface.rst`, Resets). The mend is a second ECO, on release 1.2's final top:
+the RTL change and the testbench's new `reset_flag` run are the patch set in
+`eco/reset_flag/`, applied after the capture stride's, and the ECO'd top has its own
+sign-off configuration (`signoff/moldavite_ffe_reset_flag.toml`, with a `[frozen]`
+table and its own goals). `make signoff` now rebuilds the tile and release 1.1's top,
+runs the capture stride ECO and then the reset flag ECO on its result, and signs off
+the tile and the reset flag top, the one delivered. Release 1.1's top and the capture
+stride top are built only as the starts of the ECOs: they are not delivered and
+`make signoff` does not judge them. Release 1.2's own sign-off configuration
+(`signoff/moldavite_ffe_capture_stride.toml`, `designs/moldavite_ffe_capture_stride.json`)
+stays in the tree outside the build and CI, and runs at commit `e861e7f`.
+
+Status of the mend: the RTL patch and the new testbench run pass
+`make eco-check` in CI (bench, 100% line and branch coverage, 96.7% of mutants killed;
+`runs/moldavite_ffe-eco-6.rst`), and the ECO's stages ran as a trial on release 1.1's
+rebuilt top (27 patch cells with 5 registers, no start cell moved). The ECO on the
+capture stride top, the delivered top's sign-off and the release run have not been
+run, so main has no signed-off top of its own: release 1.2 stays the release
+(`signoff/pending`, `reset_flag_release`). One mutant survives: a count that starts at 8
+gives a hold-off of 16 cycles, which lies inside the range (12 to 32 cycles in RTL
+simulation) that no test at the port clocks can tell from 24.
 
 Release 1.1 (commit `c16252c`, run `release-1.1k`) and release 1.0 (commit `b1781aa`,
 run `release-1`) stay buildable from their commits; `release-1.2` rebuilt release
@@ -155,7 +180,7 @@ buffers 1.90 mW. The goals of 1.1 stand in `signoff/moldavite_ffe.toml` and
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD
 and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, `patch`, and z3 for the
-capture stride ECO's proofs. The test command is
+ECOs' proofs. The test command is
 
     make ci
 
@@ -164,20 +189,22 @@ runs the reference model's tests, the tile's unit test and the four-state run, r
 sign-off's design, bench, coverage and mutant checks on both levels, takes the tile
 through global placement with the flow's own checks, a scan flush and the flush on a bad netlist, and runs
 sign-off's early checks on both levels (the top on its synthesized netlist), and runs
-the capture stride ECO's checks on its patched copy (`make eco-check`). The steps
+the reset flag ECO's checks on its patched copy, which carries the capture stride's
+patches too (`make eco-check`). The steps
 run side by side with pinned thread counts, each with its log in `build/ci/`, and a
 failed step stops only the steps that need its results. A clean clone with an empty
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
 beside the flow's runs, in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
 single-threaded hold repair of `release-1.1`, in 6.5 minutes at commit `a9183d8`
-beside the release run `release-1.1f`, in 6.5 minutes alone at commit `33ed6a9`, in 5.8 minutes at commit `8cce914` beside `release-1.1j`, and with the ECO's checks (9 steps) in 8.7 minutes at commit `b1fc3e1`, 11.2 minutes at commit `07e8f2b` and 8.6 minutes at commit `94173bb`, each beside the ECO's runs.
+beside the release run `release-1.1f`, in 6.5 minutes alone at commit `33ed6a9`, in 5.8 minutes at commit `8cce914` beside `release-1.1j`, and with the ECO's checks (9 steps) in 8.7 minutes at commit `b1fc3e1`, 11.2 minutes at commit `07e8f2b` 8.6 minutes at commit `94173bb`, each beside the ECO's runs, and in 21.4 minutes at commit `286cf76` (the reset flag ECO's checks) beside a top route and two ECO routes.
 
     make -j 3 signoff
 
-builds both levels from a clean checkout, with the top's ECO and swap stage, writes the
-hand-off views of both levels, runs the project's checks and the scan flush, and runs
-sign-off on both levels, adding each level's rows to `runs/signoff.csv`. Run
-`release-1` did this once, uninterrupted, from a clean clone of `b1781aa` in 1 hour 44
+builds the tile and release 1.1's top from a clean checkout, with the top's ECO and
+swap stage, runs the two functional ECOs in order, writes the hand-off views of the tile
+and the delivered top, runs the project's checks and the scan flush on both, and runs
+sign-off on both, adding each level's rows to `runs/signoff.csv`. Up to release 1.2 it
+also signed off release 1.1's top. Run `release-1` did this once, uninterrupted, from a clean clone of `b1781aa` in 1 hour 44
 minutes on 15 cores: the tile to SIGNOFF PASS in 26 minutes (detailed route 10 minutes
 on 14 threads), the top's synthesis to GDS in 56 (detailed route 12 and the ECO's
 reroute 13, each on 14 threads), checks, scan flush and views side by side in 6, and the
@@ -198,15 +225,16 @@ route, so that it can be taken up again at the ECO.
 | `make top-grt`, `make top-route` | Top clock tree, global route, then detailed route, the ECO, the threshold swap stage and GDS |
 | `make top-checks`, `make top-checks-bad` | Flat timing and clock, feeder fanout, SLVT share, channels and floorplan of the routed top; each again on a bad copy, where it must fail |
 | `make scan-flush-top` | Shift through the 24 top chains in Icarus, the tiles by their netlist |
-| `make signoff` | Both levels from a clean checkout to GDS, sign-off and the project's checks, then the capture stride ECO with its own checks and sign-off |
-| `make eco-sources`, `make eco-check` | The patched copy of the RTL, testbench and model for the capture stride (`eco/capture_stride/`), and its model tests, four-state run and sign-off's RTL-level checks |
-| `make eco-place`, `make eco-route`, `make eco` | The ECO on release 1.1's final top: synthesis of the patch, the patch and its placement, repair and route of the touched nets, finish and GDS in `build/eco_capture_stride` |
-| `make eco-checks`, `make eco-scan-flush`, `make eco-views`, `make eco-signoff` | The top's checks, scan flush, hand-off views and sign-off on the ECO'd top |
+| `make signoff` | The tile from a clean checkout to GDS with its checks and sign-off, release 1.1's top, the capture stride ECO and the reset flag ECO, and the delivered top's checks, views and sign-off |
+| `make eco-sources`, `make eco-check` | The patched copy of the RTL, testbench and model with both patch sets (`eco/capture_stride/`, then `eco/reset_flag/`), and its model tests, four-state run and sign-off's RTL-level checks |
+| `make eco-capture-stride`, `make eco` | The capture stride ECO on release 1.1's final top (`build/eco_capture_stride`); `make eco` then runs the reset flag ECO on its result: synthesis of the patched RTL, the patch and its placement, repair and route of the touched nets, finish and GDS in `build/eco_reset_flag` |
+| `make eco-place`, `make eco-route`, `make eco-stages` | The reset flag ECO's stages alone, on a capture stride top already built |
+| `make eco-checks`, `make eco-scan-flush`, `make eco-views`, `make eco-signoff` | The top's checks, scan flush, hand-off views and sign-off on the delivered top |
 | `make eco-image` | The pictures of the ECO'd top in `doc/images/` (the nets that the ECO routed and its new cells highlighted) |
 | `make power-breakdown-tile`, `make power-breakdown-top` | Each level's sign-off power by unit and class, with the cell count of each class (hold buffers among them) |
 | `make shift-power-tile`, `make shift-power-top` | Power in scan shift at 100 MHz and TT, from a netlist simulation of random shifting |
 | `make power-checks-bad`, `make scan-reorder-bad`, `make scan-flush-bad` | The power scripts, the top's scan reorder (a forked chain, mixed clocks, a moved data load) and the scan flush (a flop's scan enable tied low), each on a bad input, where it must fail; the reorder also on its own database, where it must pass |
-| `make views`, `make views-bad` | Hand-off views of both levels (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
+| `make views`, `make views-bad` | Hand-off views of the tile and of release 1.1's top (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
 
 Run `release-1.2` did this once for release 1.2, from a fresh worktree of `e861e7f`, in
 278 minutes on 15 cores (beside a 4-thread ECO run for its first 200 minutes): about 100
