@@ -74,9 +74,11 @@ the tile, release 1.1's top and the capture stride ECO here. Every line they pri
 matches ``release-1.2``'s (top ECO: ``setup WNS -15.0 ps, hold WNS -10.4 ps``, ``3138
 cells added, 5390 nets``, swap ``hold WNS 4.0 ps``; capture stride: ``203 cells created
 (28 registers)``, ``11 dead cells removed``, ``hold WNS -14.9 ps``, ``22 cells added``,
-``347 nets routed, 5 violations left on 10 nets``, ``10 nets routed, 1 violations left
-on 2 nets``). Its route was in its third round when this record was written, so the
-reset flag ECO on it has not run.
+``347 nets routed, 5 violations left on 10 nets``, then 10 and 2 nets to no violation,
+``setup WNS -3.1 ps, hold WNS 10.9 ps`` after the route, ``7 new loads of net9191
+behind eco_capture_stride_iso_1`` and ``setup WNS 6.5 ps``). Its repair after the
+route was still running when this record was written, so the reset flag ECO on it has
+not run.
 
 A trial of the reset flag stages on release 1.1's top
 -----------------------------------------------------
@@ -104,12 +106,16 @@ reads the same there::
    ECO repair at fast: setup WNS 161.2 ps, hold WNS -1.2 ps, 0 slew and 0 capacitance violations
    ECO repair at fast: 5 cells added
    ECO nets: 10 nets to route, 10 cells new, moved or resized (0 start cells moved)
+   ECO route: 10 nets routed, 0 violations left on 0 nets
+   ECO repair at slow: setup WNS 10.0 ps, hold WNS 16.7 ps, 0 slew and 0 capacitance violations
+   ECO repair at slow: 0 cells added
 
 The route of the touched nets took two rounds to no violation. The repair after it
 read the start's own worst path at SS (+10.0 ps, as ``release-1.2`` did on release
-1.1's top) and added 5 hold cells at FF, whose 10 nets were being routed when this
-record was written; the last round at SS and the finish had not run. So far the trial
-added 27 + 21 + 5 = 53 cells (the goal allows 100) and moved no start cell.
+1.1's top), added 5 hold cells at FF, routed in one round, and the last round at SS
+found nothing to repair. The trial added 27 + 21 + 5 = 53 cells (the goal allows 100)
+and moved no start cell. Its finish (report and GDS) was running when this record was
+written; no sign-off item or project check was run on the trial.
 
 The two removed gates (``_393_``, ``_395_``, clear_armed's old next state) and the five
 count registers are the ``[frozen]`` table's exceptions. The 21 hold cells at FF repair

@@ -44,7 +44,9 @@ stays in the tree outside the build and CI, and runs at commit `e861e7f`.
 Status of the mend: the RTL patch and the new testbench run pass
 `make eco-check` in CI (bench, 100% line and branch coverage, 96.7% of mutants killed;
 `runs/moldavite_ffe-eco-6.rst`), and the ECO's stages ran as a trial on release 1.1's
-rebuilt top (27 patch cells with 5 registers, no start cell moved). The ECO on the
+rebuilt top (27 patch cells with 5 registers and 26 hold cells, no start cell moved,
+routed to no violation, +10.0 ps setup at SS and +16.7 ps hold in its last repair
+session). The ECO on the
 capture stride top, the delivered top's sign-off and the release run have not been
 run, so main has no signed-off top of its own: release 1.2 stays the release
 (`signoff/pending`, `reset_flag_release`). One mutant survives: a count that starts at 8
@@ -196,7 +198,7 @@ failed step stops only the steps that need its results. A clean clone with an em
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
 beside the flow's runs, in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
 single-threaded hold repair of `release-1.1`, in 6.5 minutes at commit `a9183d8`
-beside the release run `release-1.1f`, in 6.5 minutes alone at commit `33ed6a9`, in 5.8 minutes at commit `8cce914` beside `release-1.1j`, and with the ECO's checks (9 steps) in 8.7 minutes at commit `b1fc3e1`, 11.2 minutes at commit `07e8f2b` 8.6 minutes at commit `94173bb`, each beside the ECO's runs, and in 21.4 minutes at commit `286cf76` (the reset flag ECO's checks) beside a top route and two ECO routes.
+beside the release run `release-1.1f`, in 6.5 minutes alone at commit `33ed6a9`, in 5.8 minutes at commit `8cce914` beside `release-1.1j`, and with the ECO's checks (9 steps) in 8.7 minutes at commit `b1fc3e1`, 11.2 minutes at commit `07e8f2b` 8.6 minutes at commit `94173bb`, each beside the ECO's runs, and in 21.4 minutes at commit `286cf76` (the reset flag ECO's checks) and 21.2 minutes at commit `b56b1ab`, each beside ECO routes.
 
     make -j 3 signoff
 
