@@ -45,8 +45,8 @@ Status of the mend: the RTL patch and the new testbench run pass
 `make eco-check` in CI (bench, 100% line and branch coverage, 96.7% of mutants killed;
 `runs/moldavite_ffe-eco-6.rst`), and the ECO's stages ran as a trial on release 1.1's
 rebuilt top (27 patch cells with 5 registers and 26 hold cells, no start cell moved,
-routed to no violation, +10.0 ps setup at SS and +16.7 ps hold in its last repair
-session). The ECO on the
+routed to no violation; its last repair session, at SS, read +10.0 ps setup and
++16.7 ps hold). The ECO on the
 capture stride top, the delivered top's sign-off and the release run have not been
 run, so main has no signed-off top of its own: release 1.2 stays the release
 (`signoff/pending`, `reset_flag_release`). One mutant survives: a count that starts at 8
