@@ -35,9 +35,13 @@ line and branch coverage, 96.7% of mutants killed). The survivor starts the hold
 count at 8, a hold-off of 16 cycles; in RTL simulation at the port clocks any hold-off
 from 12 to 32 cycles passes every test that keeps to the interface, and 24 leaves room
 for metastable synchronizer stages (``runs/moldavite_ffe-eco-6.rst``). The ECO's stages
-ran as a trial on release 1.1's rebuilt top. The ECO on the capture stride top, the
-delivered top's checks, views, power and sign-off, and the release run are still to
-run.
+ran as a trial on release 1.1's rebuilt top, and again on the rebuilt capture stride
+top before that ECO's repairs after the route, where sign-off's ``frozen``,
+``placement``, ``routing``, ``equiv``, ``structure``, ``crossings`` and ``power`` checks
+passed and the layout goals held (40 cells added, none moved, 76 nets rerouted;
+``runs/moldavite_ffe-eco-7.rst``). The ECO on the capture stride's final top, the
+delivered top's checks, views and full sign-off, and the release run are still to
+complete.
 
 Release 1.2
 -----------

@@ -484,3 +484,15 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 (route of the touched nets)
      - see record
+   * - ``moldavite_ffe-eco-7``
+     - top
+     - reset flag ECO on the rebuilt capture stride top before its repairs after the
+       route: 27 patch cells and 13 hold cells, ``_393_`` and ``_395_`` removed, no start
+       cell moved, 76 nets rerouted; ``frozen``, ``placement``, ``routing``, ``equiv``,
+       ``structure`` and ``crossings`` PASS on it
+     - -3.1 (the start's own path; sign-off)
+     -
+     - +4.8 (sign-off)
+     -
+     - 0 (route of the touched nets)
+     - see record

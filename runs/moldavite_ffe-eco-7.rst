@@ -1,0 +1,101 @@
+moldavite_ffe ECO 7: the reset flag ECO on a rebuilt capture stride top
+=======================================================================
+
+A development record. The reset flag ECO (``eco/reset_flag``) ran on the rebuilt
+capture stride top of ``moldavite_ffe-eco-6`` to see the patch, the route and the
+frozen, placement and goal checks before the release run reaches them. That start was
+the capture stride ECO's routed top before its repairs after the route
+(``build/eco_capture_stride/patch/7_5_route.odb``, whose lines matched ``release-1.2``
+up to there), since its last rounds had not run; it is therefore not release 1.2's
+final top, and nothing here is a sign-off of the delivered top.
+
+What was run
+------------
+
+At commit ``7a471e2``, on 2026-12-25 from 01:57 to 04:59 UTC, with 4 threads at low
+priority beside the release run of the same commit::
+
+   make eco-stages ECO_NAME=reset_flag_dev \
+     ECO_START=build/eco_capture_stride/patch/7_5_route.odb ECO_CORES=4 ECO_ROUTE_CORES=4
+
+``ECO_NAME`` only names the work folder and the new cells (``eco_reset_flag_dev_*``); the
+patch sets are the default ``capture_stride reset_flag``. Then ``signoff run
+signoff/moldavite_ffe_reset_flag.toml`` with ``-D eco_results=`` the trial's results and
+``-D start_results=`` a folder whose ``6_final.odb`` is the trial's start, with
+``--only``, in ``build/signoff-rfdev`` and ``build/signoff-rfdev2``.
+
+Lines
+-----
+
+As the stages printed them::
+
+   27 cells created (5 registers), 1 pins rewired
+   2 dead cells removed
+   chains lengthened: [('scan_in[17]', 2), ('scan_in[19]', 2), ('scan_in[22]', 1)]
+   ECO place: 27 new cells
+   ECO nets: 37 nets to route, 42 cells new, moved or resized (0 start cells moved)
+   ECO repair at slow: setup WNS -3.1 ps, hold WNS 8.7 ps, 0 slew and 0 capacitance violations
+   ECO repair at slow: new loads of 0 start nets isolated, setup WNS -3.1 ps (new nets unrouted)
+   ECO repair at slow: 0 cells added
+   ECO repair at fast: setup WNS 158.7 ps, hold WNS -9.4 ps, 0 slew and 0 capacitance violations
+   ECO repair at fast: 13 cells added
+   ECO nets: 57 nets to route, 64 cells new, moved or resized (0 start cells moved)
+   ECO route: 58 nets routed, 4 violations left on 2 nets
+   ECO route: 2 nets routed, 0 violations left on 0 nets
+   ECO repair at slow: setup WNS -3.1 ps, hold WNS 16.7 ps, 0 slew and 0 capacitance violations
+   ECO repair at fast: setup WNS 158.8 ps, hold WNS 4.8 ps, 0 slew and 0 capacitance violations
+   ECO repair at slow: setup WNS -3.1 ps, hold WNS 16.7 ps, 0 slew and 0 capacitance violations
+   ECO nets: 57 nets to route, 64 cells new, moved or resized (0 start cells moved)
+
+The two removed cells are ``_395_`` (OA21x2) and ``_393_`` (INVx1), the names that the
+configuration's ``[frozen]`` except list gives. The -3.1 ps at SS is the start's own
+path: the patch hung no new load on a start net of it (``0 start nets isolated``), and
+in ``release-1.2`` the capture stride's own repair after the route took that path
+(``in_valid`` to ``u_ram_0``'s input gates) from -3.1 to +6.5 ps, a round that this
+start had not had.
+
+Sign-off items on the trial
+---------------------------
+
+``build/signoff-rfdev`` (``--only lock,design,frozen,structure,crossings,equiv,placement,routing,power,goals``)::
+
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  crossings    9 of 9 items passed, 125 s
+   PASS  placement    4 of 4 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 141 s
+   PASS  design       14 of 14 items passed, 144 s
+   PASS  frozen       7 of 7 items passed, 234 s
+           note: placement: frozen.except allows 2 changes
+           note: clock_tree: frozen.except allows 5 changes
+   ERROR power        0 of 1 items passed, 766 s
+           error run: macro.report: there is no file build/signoff-tile-full/report.json
+   PASS  routing      6 of 6 items passed, 826 s
+
+The trial's build had no tile sign-off run, so power could not count the tiles, and the
+goals that read power or the bench failed for want of their figures. The figures that
+the goals read from the layout: ``cells_added`` 40 (goal at most 100), ``cells_moved`` 0
+(goal 0), ``cells_removed`` 2, ``nets_rerouted`` 76 (goal at most 500), router
+violations 0.
+
+``build/signoff-rfdev2`` (``--only lock,frozen,power,slack,goals``), with the tile's
+``report.json`` copied from the release run's tile sign-off::
+
+   PASS  frozen       7 of 7 items passed, 177 s
+   FAIL  slack        41 of 42 items passed, 332 s
+           fail setup/func/SS: -0.003125 ns (at least 0), u_ingress/in_valid$_SDFF_PN0_/QN to u_ram_0/u_input_gate/u_icg_16/ENA; 3 of 14066 endpoints miss, by 0.008792 ns in all
+   PASS  power        4 of 4 items passed, 482 s
+   figures: power_mw=56.354 period_ns=1 setup_slack_ns=-0.003125 hold_slack_ns=0.004814 own_cells_power_mw=17.26
+
+The setup miss is the start's path named above. Power counted the eight tiles at 0 mW
+(``power/instances.tsv``) and only the SRAMs as macros (``macro_power_mw`` 39.09), with
+the tile report taken from another build's folder, so ``power_mw`` here is not the
+top's. The own cells read 17.26 mW, against 17.25 mW on release 1.2's top; with the
+tiles at their run's 10.343 mW the top would read about 139.10 mW (goal at most 139.5).
+That sum is arithmetic, not a sign-off figure. Hold at FF read +4.8 ps.
+
+What it decided
+---------------
+
+The patch, the frozen except list, the route and the repairs work on the capture stride
+top as they did on release 1.1's, and the layout goals hold with room. The release run
+of ``7a471e2`` was left to run unchanged.

@@ -46,9 +46,14 @@ Status of the mend: the RTL patch and the new testbench run pass
 `runs/moldavite_ffe-eco-6.rst`), and the ECO's stages ran as a trial on release 1.1's
 rebuilt top (27 patch cells with 5 registers and 26 hold cells, no start cell moved,
 routed to no violation; its last repair session, at SS, read +10.0 ps setup and
-+16.7 ps hold). The ECO on the
-capture stride top, the delivered top's sign-off and the release run have not been
-run, so main has no signed-off top of its own: release 1.2 stays the release
++16.7 ps hold). A second trial ran them on the rebuilt capture stride top before that
+ECO's repairs after the route (`runs/moldavite_ffe-eco-7.rst`): 27 patch cells and 13
+hold cells, no start cell moved, 76 nets rerouted, and sign-off's `frozen`,
+`placement`, `routing`, `equiv`, `structure`, `crossings` and `power` checks passed on
+it; its only setup miss (-3.1 ps at SS) is that start's own path, which the capture
+stride's repair after the route mends. The ECO on the capture stride's final top, the
+delivered top's full sign-off and the release run have not been completed, so main has
+no signed-off top of its own: release 1.2 stays the release
 (`signoff/pending`, `reset_flag_release`). One mutant survives: a count that starts at 8
 gives a hold-off of 16 cycles, which lies inside the range (12 to 32 cycles in RTL
 simulation) that no test at the port clocks can tell from 24.
