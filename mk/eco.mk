@@ -105,9 +105,27 @@ $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.
 # stops the ECO. ECO_ROUTE copies the database when its list names no net.
 # Release 1.2 routed the capture stride on 8 threads, which it keeps, so that its top is
 # rebuilt exactly. The last ECO's routes take 12.
+#
+# RECORDED ROUTES
+# A released ECO's routes are kept as records in eco/NAME/routes, one for each route
+# (eco_route, eco_route_post_slow, eco_route_post_fast, eco_route_last_slow), written by
+# make eco-record-routes from a build that routed them. Where a record exists, the route
+# writes the recorded wires (flow/moldavite_ffe/eco_wires.py) in place of routing: the
+# input must equal the recorded input in placement, connectivity and every wire, and the
+# result must equal the recorded output, or the stage stops. The top is then the
+# released one, wire for wire, without the router's whole-die passes (about 40 minutes
+# a round on this machine). ECO_ROUTE_REPLAY=0 routes every net, as the records' run did.
 ECO_ROUTE_CORES  ?= 12
 ECO_ROUTE_ROUNDS ?= 5
+ECO_ROUTE_REPLAY ?= 1
+ECO_RECORDS      := eco/$(ECO_NAME)/routes
 ECO_ROUTE = ( if ! grep -q . $(2); then cp $(1) $(3); exit 0; fi; \
+	if [ "$(ECO_ROUTE_REPLAY)" = 1 -a -f $(ECO_RECORDS)/$(4).json.gz ]; then \
+	  ECO_WIRES_MODE=apply ECO_WIRES_IN=$(1) ECO_WIRES_NETS=$(2) ECO_WIRES_FILE=$(ECO_RECORDS)/$(4).json.gz \
+	    ECO_WIRES_OUT=$(3) openroad -python -exit $(ECO_SCRIPTS)/eco_wires.py > $(ECO_PATCH)/$(4)_replay.log 2>&1 \
+	    || { tail -n 20 $(ECO_PATCH)/$(4)_replay.log; exit 1; }; \
+	  grep "^ECO wires" $(ECO_PATCH)/$(4)_replay.log; exit 0; \
+	fi; \
 	input=$(1); nets=$(2); \
 	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	  passes=$$([ $$round -eq 1 ] && echo 4 || echo 20); \
@@ -153,7 +171,8 @@ $(ECO_PATCH)/7_4_fast.odb: $(ECO_PATCH)/7_3_slow.odb
 	$(call ECO_REPAIR_PLACE,$<,fast,$@,pre)
 
 eco-route: $(ECO_PATCH)/7_5_route.odb
-$(ECO_PATCH)/7_5_route.odb: $(ECO_PATCH)/7_4_fast.odb $(ECO_SCRIPTS)/eco_route_nets.tcl
+$(ECO_PATCH)/7_5_route.odb: $(ECO_PATCH)/7_4_fast.odb $(ECO_SCRIPTS)/eco_route_nets.tcl $(ECO_SCRIPTS)/eco_wires.py \
+  $(wildcard $(ECO_RECORDS)/*.json.gz)
 	$(call ECO_NETS,$(ECO_START),$<,$(ECO_PATCH)/route_nets.txt)
 	$(call ECO_ROUTE,$<,$(ECO_PATCH)/route_nets.txt,$@,eco_route)
 
@@ -167,6 +186,31 @@ $(ECO_PATCH)/7_7_fast.odb: $(ECO_PATCH)/7_6_slow.odb
 	$(call ECO_REPAIR_ROUTE,$<,fast,$@,post)
 $(ECO_PATCH)/7_8_slow.odb: $(ECO_PATCH)/7_7_fast.odb
 	$(call ECO_REPAIR_ROUTE,$<,slow,$@,last)
+
+# RECORDING THE ROUTES
+# make eco-record-routes ECO_NAME=NAME writes a record of each route of the ECO's build
+# that routed nets (ECO_RECORD_STEMS, default all four) into eco/NAME/routes: the input
+# and output databases of the route and its list of nets must be there. Made from a
+# build with ECO_ROUTE_REPLAY=0, or one whose routes ran before the records existed.
+ECO_ROUTE_CALLS  := eco_route:7_4_fast:route_nets:7_5_route \
+  eco_route_post_slow:repair_post_slow_place:repair_post_slow_nets:7_6_slow \
+  eco_route_post_fast:repair_post_fast_place:repair_post_fast_nets:7_7_fast \
+  eco_route_last_slow:repair_last_slow_place:repair_last_slow_nets:7_8_slow
+ECO_RECORD_STEMS ?= eco_route eco_route_post_slow eco_route_post_fast eco_route_last_slow
+.PHONY: eco-record-routes
+eco-record-routes:
+	mkdir -p $(ECO_RECORDS)
+	for call in $(filter $(addsuffix :%,$(ECO_RECORD_STEMS)),$(ECO_ROUTE_CALLS)); do \
+	  IFS=: read stem input nets output <<< "$$call"; \
+	  for file in $$input.odb $$nets.txt $$output.odb; do \
+	    test -f $(ECO_PATCH)/$$file || { echo "eco-record-routes: no $(ECO_PATCH)/$$file"; exit 1; }; \
+	  done; \
+	  if ! grep -q . $(ECO_PATCH)/$$nets.txt; then echo "$$stem: no nets to route, nothing recorded"; continue; fi; \
+	  test ! -f $(ECO_PATCH)/$${stem}_replay.log || { echo "eco-record-routes: $$stem was replayed in this build"; exit 1; }; \
+	  ECO_WIRES_MODE=record ECO_WIRES_IN=$(ECO_PATCH)/$$input.odb ECO_WIRES_OUT=$(ECO_PATCH)/$$output.odb \
+	    ECO_WIRES_NETS=$(ECO_PATCH)/$$nets.txt ECO_WIRES_FILE=$(ECO_RECORDS)/$$stem.json.gz \
+	    openroad -python -exit $(ECO_SCRIPTS)/eco_wires.py 2>&1 | grep "^ECO wires" || exit 1; \
+	done
 
 # FINISH
 # The repaired top becomes the ECO's 6_1_fill.odb, and the flow's own final report and

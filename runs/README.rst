@@ -489,7 +489,9 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      - reset flag ECO on the rebuilt capture stride top before its repairs after the
        route: 27 patch cells and 13 hold cells, ``_393_`` and ``_395_`` removed, no start
        cell moved, 76 nets rerouted; ``frozen``, ``placement``, ``routing``, ``equiv``,
-       ``structure`` and ``crossings`` PASS on it
+       ``structure`` and ``crossings`` PASS on it; the release run of ``7a471e2``
+       stopped in the capture stride's first route (about 45 minutes a round on this
+       machine), and that route recorded and written again wire for wire
      - -3.1 (the start's own path; sign-off)
      -
      - +4.8 (sign-off)

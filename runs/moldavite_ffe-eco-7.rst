@@ -93,9 +93,84 @@ top's. The own cells read 17.26 mW, against 17.25 mW on release 1.2's top; with 
 tiles at their run's 10.343 mW the top would read about 139.10 mW (goal at most 139.5).
 That sum is arithmetic, not a sign-off figure. Hold at FF read +4.8 ps.
 
+The release run that was stopped
+--------------------------------
+
+Beside the trial, ``make -j 3 signoff`` of ``7a471e2`` ran in a fresh worktree with an
+empty ``build/`` link from 01:57 (log stamps in UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Minutes
+   * - tile, synthesis to sign-off (``SIGNOFF PASS ffe_tile: 27 passed``, power 10.343
+       mW, setup +49.3 ps, hold +9.8 ps, as in ``release-1.2``)
+     - 02:44 (sign-off later, beside the top)
+     - 47
+   * - release 1.1's top, synthesis to GDS, with the lines of ``release-1.1k``
+     - 05:12
+     - 148
+   * - capture stride: patch, placement and the repairs before the route, with the lines
+       of ``release-1.2``
+     - 05:24
+     - 12
+   * - capture stride, first round of the first route (347 nets): pin access 5
+       minutes, the router's passes 0 and 1 19.5 and 19.1 minutes, 2.4 CPU hours each
+     - stopped at 06:13, in pass 3
+     - 49
+
+On this machine every round of a route on the whole top costs about 45 minutes on 8
+threads, whatever the number of nets, and the two ECOs have nine rounds between them
+(six in release 1.2's capture stride, two or three in the reset flag's). The run was
+projected to end after eight hours and was stopped.
+
+Recorded routes
+---------------
+
+``flow/moldavite_ffe/eco_wires.py`` records the wires that a route changed and writes
+them again. On the first route of the rebuilt capture stride (input
+``7_4_fast.odb``, output ``7_5_route.odb``, both from the development build of
+``moldavite_ffe-eco-6``, whose route printed ``release-1.2``'s lines)::
+
+   ECO wires: 402 nets recorded, 334 listed          (record, 68 s)
+   ECO wires: 402 recorded nets written, 334 listed  (apply on 7_4_fast.odb, 44 s)
+
+Every signal net's raw wire data and every instance's master, place, orientation and
+pin connections equal the route's output after the apply (the script's own digest
+comparison). The parasitics that ``eco_extract.tcl`` extracts from the written
+database equal those extracted from the routed one, line for line but the date
+(70,588,836 bytes each). The fresh release worktree's own ``7_4_fast.odb``, built from
+nothing this session, has the record's input digests for placement, connectivity and
+wires, so a clean build reaches the same route input. Through make
+(``build/eco_cs_replaytest``, the capture stride's ``7_5_route.odb`` target from its
+``7_4_fast.odb``) the written top equalled the routed one, in 79 s.
+
+The apply stops on a wrong input, as seen:
+
+::
+
+   apply to 7_5_route.odb (already routed):          ECO wires: the input's wires differ from the record's
+   apply with the list of another stage (22 nets):   ECO wires: the nets to route differ from the record's (22 against 334)
+   apply after a patch with both patch sets:         ECO wires: the nets to route differ from the record's (367 against 334)
+
+The third came from a make run that rebuilt the patch with the reset flag's patch set
+as well, by mistake; the record refused it. Making the record twice gives the same file
+(the gzip header carries no time).
+
+Python's wire decoder does not return a RECT's offsets (``getRect`` takes them as
+output arguments, which the binding does not wrap), so ``eco_wires.py`` reads them from
+the raw wire data, in order; the digest comparison after the apply shows that the
+order holds.
+
 What it decided
 ---------------
 
 The patch, the frozen except list, the route and the repairs work on the capture stride
-top as they did on release 1.1's, and the layout goals hold with room. The release run
-of ``7a471e2`` was left to run unchanged.
+top as they did on release 1.1's, and the layout goals hold with room. A release run
+does not fit in a session on this machine while the capture stride, which is released
+and frozen, is routed again in every build, so its routes are written from records
+made from a build that routed them, and are checked against them. The capture stride's
+routes after its repairs ran again in the development build with release 1.2's
+settings, to be recorded too.
