@@ -164,6 +164,20 @@ output arguments, which the binding does not wrap), so ``eco_wires.py`` reads th
 the raw wire data, in order; the digest comparison after the apply shows that the
 order holds.
 
+The development build then ran the capture stride's repair after the route with
+release 1.2's settings (``make eco-capture-stride``, from 06:13) and printed its lines::
+
+   ECO repair at slow: setup WNS -3.1 ps, hold WNS 10.9 ps, 0 slew and 0 capacitance violations
+   ECO repair: 7 new loads of net9191 behind eco_capture_stride_iso_1
+   ECO repair at slow: new loads of 1 start nets isolated, setup WNS 6.5 ps (new nets unrouted)
+   ECO route: 2 nets routed, 0 violations left on 0 nets
+   ECO repair at fast: setup WNS 158.7 ps, hold WNS -1.2 ps, 0 slew and 0 capacitance violations
+   ECO repair at fast: 8 cells added
+
+That route's record is ``eco_route_post_slow.json.gz`` (``ECO wires: 2 nets recorded,
+2 listed``). ``make ci`` in a clean clone of ``a3ba9b1`` with an empty HOME passed its 9
+steps in about 18 minutes beside that build.
+
 What it decided
 ---------------
 
