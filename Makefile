@@ -111,14 +111,18 @@ top-synth-early:
 .PHONY: signoff views
 # Each level's full run adds its row to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
-signoff: tile-signoff scan-flush-tile eco
+# The delivered ECO's RTL-level checks (make eco-check) run beside the top's flow, on 3
+# threads, once the ECO's synthesis has read the patched copy that they copy again.
+signoff: tile-signoff scan-flush-tile eco eco-check
 	python3 scripts/view_ports.py $(TILE_VIEWS)/ffe_tile.lef $(TILE_VIEWS)/ffe_tile.v ffe_tile
-	$(MAKE) --no-print-directory -j 3 eco-signoff
+	$(MAKE) --no-print-directory -j 3 eco-signoff ECO_CHECK_DONE=1
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 top-stamps top-synth scan-flush-tile eco-capture-stride-synth: tile-views
 $(ECO_RESULTS)/1_2_yosys.v: tile-views
 eco-capture-stride: top-route eco-capture-stride-synth eco-synth
+eco-check: $(ECO_RESULTS)/1_2_yosys.v
+signoff: ECO_MUTANT_JOBS = 3
 endif
 
 # HAND-OFF VIEWS

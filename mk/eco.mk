@@ -104,7 +104,8 @@ $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.
 # own, up to ECO_ROUTE_ROUNDS rounds; a database with violations after the last one
 # stops the ECO. ECO_ROUTE copies the database when its list names no net.
 # Release 1.2 routed the capture stride on 8 threads, which it keeps, so that its top is
-# rebuilt exactly. The last ECO's routes take 12.
+# rebuilt exactly where a route has no record. The last ECO's routes take 14, since
+# nothing runs beside them.
 #
 # RECORDED ROUTES
 # A released ECO's routes are kept as records in eco/NAME/routes, one for each route
@@ -115,7 +116,7 @@ $(ECO_PATCH)/7_2_place.odb: $(ECO_PATCH)/7_1_patch.odb $(ECO_SCRIPTS)/eco_place.
 # result must equal the recorded output, or the stage stops. The top is then the
 # released one, wire for wire, without the router's whole-die passes (about 40 minutes
 # a round on this machine). ECO_ROUTE_REPLAY=0 routes every net, as the records' run did.
-ECO_ROUTE_CORES  ?= 12
+ECO_ROUTE_CORES  ?= 14
 ECO_ROUTE_ROUNDS ?= 5
 ECO_ROUTE_REPLAY ?= 1
 ECO_RECORDS      := eco/$(ECO_NAME)/routes
@@ -263,7 +264,8 @@ eco-views:
 ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
 eco-checks eco-scan-flush eco-views: eco-stages
 endif
-eco-signoff: eco-stages eco-check eco-checks eco-scan-flush eco-views
+# make signoff runs eco-check before and sets ECO_CHECK_DONE.
+eco-signoff: eco-stages $(if $(ECO_CHECK_DONE),,eco-check) eco-checks eco-scan-flush eco-views
 	signoff run signoff/moldavite_ffe_$(ECO_NAME).toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-$(ECO_NAME)-full
 
 # PICTURES OF THE ECO
