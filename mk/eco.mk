@@ -265,8 +265,9 @@ ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
 eco-checks eco-scan-flush eco-views: eco-stages
 endif
 # make signoff runs eco-check before and sets ECO_CHECK_DONE.
+# The sign-off run comes last, with nothing beside it, so it takes 14 threads.
 eco-signoff: eco-stages $(if $(ECO_CHECK_DONE),,eco-check) eco-checks eco-scan-flush eco-views
-	signoff run signoff/moldavite_ffe_$(ECO_NAME).toml -j 8 $(SIGNOFF_RECORD) --out build/signoff-$(ECO_NAME)-full
+	signoff run signoff/moldavite_ffe_$(ECO_NAME).toml -j 14 $(SIGNOFF_RECORD) --out build/signoff-$(ECO_NAME)-full
 
 # PICTURES OF THE ECO
 # The ECO'd top with the nets that the ECO routed and its new cells highlighted, and a
