@@ -175,7 +175,17 @@ release 1.2's settings (``make eco-capture-stride``, from 06:13) and printed its
    ECO repair at fast: 8 cells added
 
 That route's record is ``eco_route_post_slow.json.gz`` (``ECO wires: 2 nets recorded,
-2 listed``). ``make ci`` in a clean clone of ``a3ba9b1`` with an empty HOME passed its 9
+2 listed``). The build went on to the end, at 08:34, with the rest of release 1.2's
+lines::
+
+   ECO route: 16 nets routed, 1 violations left on 2 nets
+   ECO route: 2 nets routed, 0 violations left on 0 nets
+   ECO repair at slow: setup WNS 6.5 ps, hold WNS 16.3 ps, 0 slew and 0 capacitance violations
+   ECO nets: 347 nets to route, 309 cells new, moved or resized (0 start cells moved)
+
+The route after the repair at FF is recorded in ``eco_route_post_fast.json.gz``
+(``ECO wires: 17 nets recorded, 16 listed``); the last repair at SS added no cell and
+routed nothing, so it has no record. ``make ci`` in a clean clone of ``a3ba9b1`` with an empty HOME passed its 9
 steps in about 18 minutes beside that build.
 
 What it decided

@@ -267,9 +267,9 @@ route's input and output (placement, connectivity and every wire). Where a recor
 exists, the route writes those wires instead (`flow/moldavite_ffe/eco_wires.py`, about
 a minute) and stops unless its input and result equal the recorded ones, so the
 capture stride top is release 1.2's, wire for wire. `ECO_ROUTE_REPLAY=0` routes every
-net as before. The records of the first route (402 nets) and of the route after the
-repair at SS (2 nets) are in the tree; the route after the repair at FF has no record
-yet and is routed (two rounds in `release-1.2`).
+net as before. Every capture stride route that lists nets has its record in the tree:
+the first route (402 nets changed), the route after the repair at SS (2) and the one
+after the repair at FF (17); the last repair at SS routes nothing.
 The reset flag ECO, which is not released, is always routed.
 
 `build/` holds every result and is never committed.
