@@ -27,6 +27,12 @@ Crossings).
   configuration (``signoff/moldavite_ffe_reset_flag.toml``).
 - ``make signoff`` now judges the tile and this top only. Release 1.1's top and the
   capture stride top are built as the starts of the ECOs and are not delivered.
+- The capture stride's routes are written from records of a build that routed them
+  with release 1.2's settings (``eco/capture_stride/routes``, ``eco_wires.py``), and
+  each stage stops unless its input and result equal the recorded ones; on this
+  machine each route round on the whole top takes about 45 minutes, and routing them
+  again would keep a release run from ending within a working session
+  (``runs/moldavite_ffe-eco-7.rst``).
 
 Status
 ~~~~~~
