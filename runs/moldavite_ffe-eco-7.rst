@@ -188,6 +188,16 @@ The route after the repair at FF is recorded in ``eco_route_post_fast.json.gz``
 routed nothing, so it has no record. ``make ci`` in a clean clone of ``a3ba9b1`` with an empty HOME passed its 9
 steps in about 18 minutes beside that build.
 
+With the three records in the tree (``5357aab``), the capture stride's stages ran again
+from release 1.1's rebuilt top in a folder of their own (``make eco-capture-stride
+ECO_WORK=...``, 8 threads, the patched netlist copied from the routed build), from 08:36
+to 09:07 UTC: 31 minutes, with every route written from its record
+(``ECO wires: 402``, ``2`` and ``17 recorded nets written``) and every line of
+``release-1.2`` printed again, to ``ECO nets: 347 nets to route, 309 cells new, moved or
+resized (0 start cells moved)``. Its ``6_final.odb`` equals the routed build's in every
+instance's master, place, orientation and pins and in every signal net's raw wire, and
+its ``6_final.spef`` equals the routed build's but for the date line.
+
 What it decided
 ---------------
 

@@ -269,7 +269,10 @@ a minute) and stops unless its input and result equal the recorded ones, so the
 capture stride top is release 1.2's, wire for wire. `ECO_ROUTE_REPLAY=0` routes every
 net as before. Every capture stride route that lists nets has its record in the tree:
 the first route (402 nets changed), the route after the repair at SS (2) and the one
-after the repair at FF (17); the last repair at SS routes nothing.
+after the repair at FF (17); the last repair at SS routes nothing. With them, the
+capture stride's stages ran from release 1.1's top in 31 minutes and gave a final top
+equal to the routed build's in placement, connectivity, every wire and its extracted
+SPEF (`runs/moldavite_ffe-eco-7.rst`).
 The reset flag ECO, which is not released, is always routed.
 
 `build/` holds every result and is never committed.
