@@ -203,7 +203,7 @@ failed step stops only the steps that need its results. A clean clone with an em
 HOME passed all 8 steps in 21 minutes (1,238 s) at commit `b1781aa` on 5 pinned cores
 beside the flow's runs, in 5.5 minutes at commit `646c919` (the 1.1 flow) beside the
 single-threaded hold repair of `release-1.1`, in 6.5 minutes at commit `a9183d8`
-beside the release run `release-1.1f`, in 6.5 minutes alone at commit `33ed6a9`, in 5.8 minutes at commit `8cce914` beside `release-1.1j`, and with the ECO's checks (9 steps) in 8.7 minutes at commit `b1fc3e1`, 11.2 minutes at commit `07e8f2b` 8.6 minutes at commit `94173bb`, each beside the ECO's runs, and in 21.4 minutes at commit `286cf76` (the reset flag ECO's checks) and 21.2 minutes at commit `b56b1ab`, each beside ECO routes, and in 18 minutes at commit `a3ba9b1` (the recorded routes) and 24 minutes at commit `76061d5`, each beside the capture stride's route.
+beside the release run `release-1.1f`, in 6.5 minutes alone at commit `33ed6a9`, in 5.8 minutes at commit `8cce914` beside `release-1.1j`, and with the ECO's checks (9 steps) in 8.7 minutes at commit `b1fc3e1`, 11.2 minutes at commit `07e8f2b` 8.6 minutes at commit `94173bb`, each beside the ECO's runs, and in 21.4 minutes at commit `286cf76` (the reset flag ECO's checks) and 21.2 minutes at commit `b56b1ab`, each beside ECO routes, and in 18 minutes at commit `a3ba9b1` (the recorded routes) and 24 minutes at commit `76061d5`, each beside the capture stride's route, and in 20 minutes at commit `9f17d2f` alone.
 
     make -j 3 signoff
 
