@@ -38,9 +38,9 @@ Status
 ~~~~~~
 Not released. ``make eco-check`` on the patched copy passes in CI (16 bench items, 100%
 line and branch coverage, 96.7% of mutants killed). The survivor starts the hold-off
-count at 8, a hold-off of 16 cycles; in RTL simulation at the port clocks any hold-off
-from 12 to 32 cycles passes every test that keeps to the interface, and 24 leaves room
-for metastable synchronizer stages (``runs/moldavite_ffe-eco-6.rst``). The ECO's stages
+count at 8, a hold-off of 16 cycles, which the project's tests at the port clocks do
+not tell from 24 in RTL simulation; 24 leaves room for metastable synchronizer stages
+(``runs/moldavite_ffe-eco-6.rst``). The ECO's stages
 ran as a trial on release 1.1's rebuilt top, and again on the rebuilt capture stride
 top before that ECO's repairs after the route, where sign-off's ``frozen``,
 ``placement``, ``routing``, ``equiv``, ``structure``, ``crossings`` and ``power`` checks

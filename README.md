@@ -55,8 +55,8 @@ stride's repair after the route mends. The ECO on the capture stride's final top
 delivered top's full sign-off and the release run have not been completed, so main has
 no signed-off top of its own: release 1.2 stays the release
 (`signoff/pending`, `reset_flag_release`). One mutant survives: a count that starts at 8
-gives a hold-off of 16 cycles, which lies inside the range (12 to 32 cycles in RTL
-simulation) that no test at the port clocks can tell from 24.
+gives a hold-off of 16 cycles, which the project's tests at the port clocks do not
+tell from 24 in RTL simulation.
 
 Release 1.1 (commit `c16252c`, run `release-1.1k`) and release 1.0 (commit `b1781aa`,
 run `release-1`) stay buildable from their commits; `release-1.2` rebuilt release
