@@ -498,3 +498,17 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 (route of the touched nets)
      - see record
+   * - ``moldavite_ffe-eco-8``
+     - top
+     - reset flag ECO on the development build's capture stride final top, beside the
+       release run: 27 patch cells and 4 hold cells, ``_393_`` and ``_395_`` removed, no
+       start cell moved, 45 nets rerouted, one route of 42 nets in two rounds; the
+       project's checks, scan flush and views PASS; sign-off 26 checks passed, and
+       ``power``, ``ir``, ``levels``, ``goals`` and ``record`` failed for want of the tile's
+       sign-off report and a ``--record`` run
+     - +25.0 (sign-off); flat +12.8
+     -
+     - +4.7 (sign-off and flat)
+     -
+     - 0 (sign-off's windows)
+     - 31 cells added
