@@ -536,8 +536,8 @@ these matter most:
   (``release-1.2``). Figures in these notes that name no run are release 1.0's. The
   views of release 1.2 are those of the ECO'd top, written by ``make eco-views`` at
   that commit into ``build/eco_capture_stride/flow/views/``.
-- On main, the reset flag mend is a second ECO on release 1.2's top. Its top is the one
-  delivered from main, with views in ``build/eco_reset_flag/flow/views/``, but it is
-  not yet released or signed off. Release 1.1's top and the capture stride top are
-  built only as the starts of the ECOs.
+- Release 1.3 (the reset flag mend, a second ECO on release 1.2's top) is cut at
+  commit ``6965780`` (``release-1.3``). Its top is the one delivered, with views in
+  ``build/eco_reset_flag/flow/views/``. Release 1.1's top and the capture stride top
+  are built only as the starts of the ECOs and are not delivered.
 - Every figure that involves the SRAMs rests on their typical-only, black-box views.

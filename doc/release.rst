@@ -1,12 +1,21 @@
 Releases
 ========
 
-On main after 1.2: the reset flag mend
---------------------------------------
+Release 1.3
+-----------
 
-What changes
+Version
+~~~~~~~
+Moldavite-FFE 1.3 is commit ``6965780``. Its figures come from one ``make -j 3 signoff``
+of that commit in a fresh worktree, run ``release-1.3`` (``runs/release-1.3.rst``),
+which rebuilt release 1.1's tile and top, ran the capture stride ECO on that top with
+its routes written from their records (release 1.2's top, wire for wire), ran the reset
+flag ECO on the result, and signed off the tile and the delivered top: SIGNOFF PASS on
+both (27 and 30 checks).
+
+What changed
 ~~~~~~~~~~~~
-A ``CLEAR_RESET_FLAG`` acknowledged while ``rst_n`` was low, up to a few ns before it
+Release 1.3 mends the reset flag. A ``CLEAR_RESET_FLAG`` acknowledged while ``rst_n`` was low, up to a few ns before it
 rose, or just before a short core reset, reached the core after it had left reset and
 cleared the flag that the reset set, so firmware missed the reset. The core now ignores
 a clear that reaches it in its first 24 cycles out of reset. A clear acknowledged before
@@ -30,24 +39,76 @@ Crossings).
 - The capture stride's routes are written from records of a build that routed them
   with release 1.2's settings (``eco/capture_stride/routes``, ``eco_wires.py``), and
   each stage stops unless its input and result equal the recorded ones; on this
-  machine each route round on the whole top takes about 45 minutes, and routing them
-  again would keep a release run from ending within a working session
-  (``runs/moldavite_ffe-eco-7.rst``).
+  machine each route round on the whole top took 28 to 45 minutes, and routing the
+  capture stride's rounds again would keep a release run from ending within a working
+  session (``runs/moldavite_ffe-eco-7.rst``, ``runs/release-1.3.rst``).
 
-Status
-~~~~~~
-Not released. ``make eco-check`` on the patched copy passes in CI (16 bench items, 100%
-line and branch coverage, 96.7% of mutants killed). The survivor starts the hold-off
-count at 8, a hold-off of 16 cycles, which the project's tests at the port clocks do
-not tell from 24 in RTL simulation; 24 leaves room for metastable synchronizer stages
-(``runs/moldavite_ffe-eco-6.rst``). The ECO's stages
-ran as a trial on release 1.1's rebuilt top, and again on the rebuilt capture stride
-top before that ECO's repairs after the route, where sign-off's ``frozen``,
-``placement``, ``routing``, ``equiv``, ``structure``, ``crossings`` and ``power`` checks
-passed and the layout goals held (40 cells added, none moved, 76 nets rerouted;
-``runs/moldavite_ffe-eco-7.rst``). The ECO on the capture stride's final top, the
-delivered top's checks, views and full sign-off, and the release run are still to
-complete.
+Figures
+~~~~~~~
+From ``release-1.3`` (sign-off of the delivered top, and the project's checks on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``release-1.2``)
+     - ECO target
+     - Release 1.3
+   * - sign-off of the delivered top, locked limits
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+   * - ``cells_moved`` / ``cells_added``
+     - 0 / 234 (its own ECO)
+     - 0 / at most 100
+     - 0 / 31 (2 removed)
+   * - ``nets_rerouted``
+     - 400 (its own ECO)
+     - at most 500
+     - 45
+   * - setup at SS / hold at FF, sign-off
+     - +29.2 / +5.2 ps
+     - not negative
+     - +25.0 / +4.3 ps
+   * - setup at SS / hold at FF, flat
+     - +12.8 / +5.2 ps
+     - not negative
+     - +12.8 / +4.3 ps
+   * - ``power_mw``, same workload
+     - 139.09 mW
+     - at most 139.5 mW
+     - 139.10 mW
+   * - latency, throughput
+     - 6 cycles, 64 a cycle
+     - unchanged
+     - 6 cycles, 64 a cycle
+   * - flat clock insertion / skew
+     - 528.8 / 80.0 ps
+     - (at most 595 / 100 ps)
+     - 528.8 / 80.0 ps
+
+The ECO added 27 patch cells (the hold-off count's five registers among them) and 4
+hold cells, and removed the two gates of ``clear_armed``'s old next state; its repairs
+after the route found nothing to mend. The flat clock, feeder fanout, SLVT share,
+channels and floorplan checks, the scan flush of all 24 chains (the five new flops in
+chains 17, 19 and 22), the four-state run on the patched RTL and ``make eco-check``
+(16 bench items, 100% line and branch coverage, 96.7% of mutants killed) pass.
+``make eco-image`` draws the nets that the ECO routed and its new cells
+(``doc/images/moldavite_ffe_eco_reset_flag.png`` and ``..._zoom.png``).
+
+What limits the figures
+~~~~~~~~~~~~~~~~~~~~~~~
+- Sign-off's worst setup path, +25.0 ps, runs from the core reset synchronizer's second
+  stage to a clock gate's enable in ``u_multiples``; the core reset now also resets the
+  hold-off count. The flat read (+12.8 ps) is unchanged from release 1.2.
+- One mutant survives: a count that starts at 8, a hold-off of 16 cycles, which the
+  project's tests at the port clocks do not tell from 24 in RTL simulation; 24 leaves
+  room for metastable synchronizer stages (``runs/moldavite_ffe-eco-6.rst``).
+- The top's own cells read 17.26 mW (1.1 target 17.0, pending), and the hold cells are
+  release 1.1's 6,153 plus the two ECOs' 30 and 4.
+- Shift power of the delivered top and ``signoff run --release`` were not run.
+- The reset flag ECO's route is not recorded: a release run routes its 42 nets again
+  (two rounds, 39 and 28 minutes on 14 threads in ``release-1.3``).
 
 Release 1.2
 -----------

@@ -512,3 +512,15 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 (sign-off's windows)
      - 31 cells added
+   * - ``release-1.3``
+     - tile and the delivered top
+     - release run of 1.3 (commit ``6965780``): the tile and release 1.1's top rebuilt,
+       the capture stride ECO with its recorded routes, the reset flag ECO on its result
+       (31 cells added, 2 removed, 0 moved, 45 nets rerouted, ``power_mw`` 139.10);
+       SIGNOFF PASS on the tile (27 checks) and on the delivered top (30 checks)
+     - +25.0 (sign-off, SS); flat +12.8
+     - 0
+     - +4.3 (sign-off and flat, FF)
+     -
+     - 0 (sign-off's windows)
+     - 31 cells added

@@ -52,3 +52,23 @@ moldavite_ffe_capture_stride,setup_slack_ns,0.029152
 moldavite_ffe_capture_stride,synth_cells,28506
 moldavite_ffe_capture_stride,timed_endpoints,28611
 moldavite_ffe_capture_stride,wire_length_um,540856
+moldavite_ffe_reset_flag,bench_cycles,3402
+moldavite_ffe_reset_flag,bench_latency_cycles,6
+moldavite_ffe_reset_flag,bench_pattern_symbols_per_cycle,53.125
+moldavite_ffe_reset_flag,bench_symbols_per_cycle,64
+moldavite_ffe_reset_flag,bench_workload_end_ns,3402
+moldavite_ffe_reset_flag,bench_workload_start_ns,316
+moldavite_ffe_reset_flag,cell_area_um2,5074.35
+moldavite_ffe_reset_flag,core_area_um2,80077.1
+moldavite_ffe_reset_flag,die_area_um2,81401.3
+moldavite_ffe_reset_flag,excepted_endpoints,4382
+moldavite_ffe_reset_flag,exceptions,16
+moldavite_ffe_reset_flag,hold_slack_ns,0.004324
+moldavite_ffe_reset_flag,max_delays_ns,1
+moldavite_ffe_reset_flag,own_cells_power_mw,17.2607
+moldavite_ffe_reset_flag,period_ns,1
+moldavite_ffe_reset_flag,power_mw,139.101
+moldavite_ffe_reset_flag,setup_slack_ns,0.024956
+moldavite_ffe_reset_flag,synth_cells,28549
+moldavite_ffe_reset_flag,timed_endpoints,28631
+moldavite_ffe_reset_flag,wire_length_um,541316

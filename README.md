@@ -9,64 +9,60 @@ through a request/acknowledge register port on its own clock. The block is built
 ASAP7 at 1.0 GHz as eight instances of the hardened tile `ffe_tile` and the top
 `moldavite_ffe`.
 
-![Routed top level, release-1.1k (release 1.2 is this layout with the ECO below)](doc/images/moldavite_ffe_routed.png)
+![Routed top level, release-1.1k (releases 1.2 and 1.3 are this layout with the ECOs below)](doc/images/moldavite_ffe_routed.png)
 
-**Status: release 1.2 (commit `e861e7f`) is the signed-off release: its release run
-`release-1.2`, one `make -j 3 signoff` of that commit from a clean checkout, gives
-SIGNOFF PASS on the tile, on release 1.1's top and on the ECO'd top**
-(`runs/release-1.2.rst`). Release 1.2 adds `CAPTURE_STRIDE` (0x020), with which a
-capture of 256 records spans up to 65,536 valid words, as a functional ECO on release
-1.1's final top, as the specification asks for a late change: release 1.1's RTL,
-testbench, model and scripts are unchanged, and the change is the patch set in
-`eco/capture_stride/`. The ECO added 234 cells (at most 400), moved none of the
-start's, and rerouted 400 nets (at most 1,000); the ECO'd top reads +29.2 ps setup at
-SS and +5.2 ps hold at FF in sign-off, +12.8 and +5.2 ps in flat timing, and
-`power_mw` 139.09 mW (at most 139.5). Latency (6 cycles) and throughput (64 symbols a
-cycle) are unchanged.
+**Status: release 1.3 (commit `6965780`) is the signed-off release: its release run
+`release-1.3`, one `make -j 3 signoff` of that commit from a clean checkout, gives
+SIGNOFF PASS on the tile (27 checks) and on the delivered top (30 checks)**
+(`runs/release-1.3.rst`). Release 1.3 mends the reset flag: a `CLEAR_RESET_FLAG`
+acknowledged in the last few `cfg_clk` cycles before `rst_n` rose, or just before a
+short core reset, could clear the flag that the reset set. The core now ignores a clear
+that reaches it in its first 24 cycles out of reset (`doc/spec.rst`, Crossings), and
+the interface states the rule once (`doc/interface.rst`, Resets). The mend is a second
+ECO, on release 1.2's final top: the RTL change and the testbench's new `reset_flag`
+run are the patch set in `eco/reset_flag/`, applied after the capture stride's, and the
+delivered top has its own sign-off configuration
+(`signoff/moldavite_ffe_reset_flag.toml`, with a `[frozen]` table and its own goals).
+The ECO added 31 cells (at most 100), removed the two gates of the replaced next state,
+moved none of the start's cells and rerouted 45 nets (at most 500); the delivered top
+reads +25.0 ps setup at SS and +4.3 ps hold at FF in sign-off, +12.8 and +4.3 ps in
+flat timing, and `power_mw` 139.10 mW (at most 139.5). Latency (6 cycles) and
+throughput (64 symbols a cycle) are unchanged. One mutant of the mend survives: a count
+that starts at 8 gives a hold-off of 16 cycles, which the project's tests at the port
+clocks do not tell from 24 in RTL simulation.
 
-**Main after release 1.2: the reset flag mend, not yet released.** A
-`CLEAR_RESET_FLAG` acknowledged in the last few `cfg_clk` cycles before `rst_n` rose, or
-just before a short core reset, could clear the flag that the reset set. The core now
-ignores a clear that reaches it in its first 24 cycles out of reset
-(`doc/spec.rst`, Crossings), and the interface states the rule once
-(`doc/interface.rst`, Resets). The mend is a second ECO, on release 1.2's final top:
-the RTL change and the testbench's new `reset_flag` run are the patch set in
-`eco/reset_flag/`, applied after the capture stride's, and the ECO'd top has its own
-sign-off configuration (`signoff/moldavite_ffe_reset_flag.toml`, with a `[frozen]`
-table and its own goals). `make signoff` now rebuilds the tile and release 1.1's top,
-runs the capture stride ECO and then the reset flag ECO on its result, and signs off
-the tile and the reset flag top, the one delivered. Release 1.1's top and the capture
-stride top are built only as the starts of the ECOs: they are not delivered and
-`make signoff` does not judge them. Release 1.2's own sign-off configuration
-(`signoff/moldavite_ffe_capture_stride.toml`, `designs/moldavite_ffe_capture_stride.json`)
-stays in the tree outside the build and CI, and runs at commit `e861e7f`.
+`make signoff` rebuilds the tile and release 1.1's top, runs the capture stride ECO on
+that top and the reset flag ECO on its result, and signs off the tile and the reset
+flag top, the one delivered. Release 1.1's top and the capture stride top are built
+only as the starts of the ECOs: they are not delivered and `make signoff` does not
+judge them. The capture stride's routes are written from records of the build that
+routed them, so its top is release 1.2's, wire for wire (`runs/moldavite_ffe-eco-7.rst`).
+Release 1.2's own sign-off configuration (`signoff/moldavite_ffe_capture_stride.toml`,
+`designs/moldavite_ffe_capture_stride.json`) stays in the tree outside the build and
+CI, and runs at commit `e861e7f`.
 
-Status of the mend: the RTL patch and the new testbench run pass
-`make eco-check` in CI (bench, 100% line and branch coverage, 96.7% of mutants killed;
-`runs/moldavite_ffe-eco-6.rst`), and the ECO's stages ran as a trial on release 1.1's
-rebuilt top (27 patch cells with 5 registers and 26 hold cells, no start cell moved,
-routed to no violation; its last repair session, at SS, read +10.0 ps setup and
-+16.7 ps hold). A second trial ran them on the rebuilt capture stride top before that
-ECO's repairs after the route (`runs/moldavite_ffe-eco-7.rst`): 27 patch cells and 13
-hold cells, no start cell moved, 76 nets rerouted, and sign-off's `frozen`,
-`placement`, `routing`, `equiv`, `structure`, `crossings` and `power` checks passed on
-it; its only setup miss (-3.1 ps at SS) is that start's own path, which the capture
-stride's repair after the route mends. The ECO on the capture stride's final top, the
-delivered top's full sign-off and the release run have not been completed, so main has
-no signed-off top of its own: release 1.2 stays the release
-(`signoff/pending`, `reset_flag_release`). One mutant survives: a count that starts at 8
-gives a hold-off of 16 cycles, which the project's tests at the port clocks do not
-tell from 24 in RTL simulation.
+Release 1.2 (commit `e861e7f`, run `release-1.2`) added `CAPTURE_STRIDE` (0x020), with
+which a capture of 256 records spans up to 65,536 valid words, as a functional ECO on
+release 1.1's final top, as the specification asks for a late change: release 1.1's
+RTL, testbench, model and scripts are unchanged, and the change is the patch set in
+`eco/capture_stride/`. That ECO added 234 cells (at most 400), moved none of the
+start's, and rerouted 400 nets (at most 1,000); its top read +29.2 ps setup at SS and
++5.2 ps hold at FF in sign-off, +12.8 and +5.2 ps in flat timing, and `power_mw` 139.09
+mW (at most 139.5).
 
-Release 1.1 (commit `c16252c`, run `release-1.1k`) and release 1.0 (commit `b1781aa`,
-run `release-1`) stay buildable from their commits; `release-1.2` rebuilt release
-1.1's tile and top with its figures exactly. Release 1.1 lowered power at the same
+Releases 1.2 (commit `e861e7f`), 1.1 (commit `c16252c`, run `release-1.1k`) and 1.0
+(commit `b1781aa`, run `release-1`) stay buildable from their commits; `release-1.2`
+rebuilt release 1.1's tile and top with its figures exactly, and `release-1.3` rebuilt
+the tile and release 1.1's top with the same lines and tile figures. Release 1.1 lowered power at the same
 function, clock, outlines and limits: the top's `power_mw` fell from 149.19 to 139.05
 mW, its clock network from 8.46 to 3.90 mW and the tile from 10.94 to 10.34 mW. Two of
 its five power targets are missed and listed in `signoff/pending`: the top's own cells
-(17.21 mW against 17.0; 17.25 mW after the ECO) and the hold cells (6,153 against
+(17.21 mW against 17.0; 17.25 mW after the capture stride ECO and 17.26 mW after the
+reset flag ECO) and the hold cells (6,153 against
 2,500). The frozen RTL is unchanged since commit `40244ea`.
 
+![ECO of release 1.3: the nets it routed and its new cells, release-1.3](doc/images/moldavite_ffe_eco_reset_flag.png)
+![Where release 1.3's new cells lie, release-1.3](doc/images/moldavite_ffe_eco_reset_flag_zoom.png)
 ![ECO of release 1.2: the nets it routed and its new cells, release-1.2](doc/images/moldavite_ffe_eco_capture_stride.png)
 ![Where most of release 1.2's new cells lie, release-1.2](doc/images/moldavite_ffe_eco_capture_stride_zoom.png)
 
@@ -80,10 +76,25 @@ ECO that repairs hold only where it is missed (under 5 ps) and keeps a 15 ps mar
 there, 40 ps of hold uncertainty at the sample and scan-in ports' flops and 30 ps at
 the SRAMs in the ECO, a slew mend after the ECO's reroute, a scan flush that gives the
 flops a clock-to-output, the corrected power account with a breakdown by unit and class,
-and shift power. `doc/release.rst` gives the account of both releases.
+and shift power. `doc/release.rst` gives the account of every release.
 `signoff/pending` lists what is open.
 
 ## Targets and results
+
+Release 1.3's reset flag ECO targets (`release-1.3`, from the delivered top's sign-off
+unless named):
+
+| Figure | Release 1.2 (`release-1.2`) | ECO target | Release 1.3 (`release-1.3`) |
+|---|---|---|---|
+| Sign-off of the delivered top with the locked limits | SIGNOFF PASS (30 checks) | SIGNOFF PASS, with every project check and the scan flush | SIGNOFF PASS (30 checks); project checks, scan flush of 24 chains and four-state run PASS |
+| `cells_moved` | 0 (its own ECO) | 0 | 0 |
+| `cells_added` | 234 (its own ECO) | at most 100 | 31 (2 removed) |
+| `nets_rerouted` | 400 (its own ECO) | at most 500 | 45 |
+| Top setup at SS / hold at FF, sign-off | +29.2 / +5.2 ps | not negative | +25.0 / +4.3 ps |
+| Top setup at SS / hold at FF, flat | +12.8 / +5.2 ps | not negative | +12.8 / +4.3 ps |
+| Top `power_mw`, same workload | 139.09 mW | at most 139.5 mW | 139.10 mW |
+| Latency and throughput | 6 cycles, 64 a cycle | unchanged | 6 cycles, 64 a cycle |
+| Flat clock insertion / skew at SS | 528.8 / 80.0 ps | (at most 595 / 100 ps) | 528.8 / 80.0 ps |
 
 Release 1.2's ECO targets (`release-1.2`, from the ECO'd top's sign-off unless named):
 
@@ -244,6 +255,12 @@ route, so that it can be taken up again at the ECO.
 | `make power-checks-bad`, `make scan-reorder-bad`, `make scan-flush-bad` | The power scripts, the top's scan reorder (a forked chain, mixed clocks, a moved data load) and the scan flush (a flop's scan enable tied low), each on a bad input, where it must fail; the reorder also on its own database, where it must pass |
 | `make views`, `make views-bad` | Hand-off views of the tile and of release 1.1's top (GDS, LEF, Liberty by corner, netlists, SPEF by corner, SDC by mode) and the check of the LEF's pins against the netlist's ports; that check again on a LEF that lost a pin |
 
+Run `release-1.3` did this once for release 1.3, from a fresh worktree of `6965780`, in
+335 minutes on 15 cores (beside a 4-thread development run of the reset flag ECO at low
+priority for its first 296 minutes): 39 for the tile to GDS, 145 for release 1.1's top
+to GDS, 30 for the capture stride's stages with their recorded routes, 78 for the reset
+flag ECO's stages (one route of 42 nets in two rounds of 39 and 28 minutes on 14
+threads), and 43 for the delivered top's checks, views and sign-off run.
 Run `release-1.2` did this once for release 1.2, from a fresh worktree of `e861e7f`, in
 278 minutes on 15 cores (beside a 4-thread ECO run for its first 200 minutes): about 100
 for release 1.1's two levels, 125 for the ECO's stages, whose five routes of a few nets
@@ -254,8 +271,8 @@ ECO and reroute, `eco_slew.tcl` checks slew at SS and, when a limit is missed, r
 and routes the top again, which adds about 15 minutes a round (none were needed in
 `release-1.1k`).
 
-On the machine of 2026-12-25 the same stages run about twice as slowly: the release
-run of `7a471e2` took 47 minutes for the tile and 148 for release 1.1's top, and each
+On the machine that ran the stopped release run of `7a471e2` (early on 2026-12-25) the
+same stages ran about twice as slowly: that run took 47 minutes for the tile and 148 for release 1.1's top, and each
 round of the capture stride's routes took over 40 minutes, since the router's first two
 passes cover the whole die (about 2.4 CPU hours each on 8 threads) however few nets are
 listed. It was stopped in the capture stride's first route, projected past eight hours
@@ -273,7 +290,7 @@ after the repair at FF (17); the last repair at SS routes nothing. With them, th
 capture stride's stages ran from release 1.1's top in 31 minutes and gave a final top
 equal to the routed build's in placement, connectivity, every wire and its extracted
 SPEF (`runs/moldavite_ffe-eco-7.rst`).
-The reset flag ECO, which is not released, is always routed.
+The reset flag ECO's route has no record, so it is routed in every build.
 
 `build/` holds every result and is never committed.
 
