@@ -107,8 +107,10 @@ What limits the figures
 - The top's own cells read 17.26 mW (1.1 target 17.0, pending), and the hold cells are
   release 1.1's 6,153 plus the two ECOs' 30 and 4.
 - Shift power of the delivered top and ``signoff run --release`` were not run.
-- The reset flag ECO's route is not recorded: a release run routes its 42 nets again
-  (two rounds, 39 and 28 minutes on 14 threads in ``release-1.3``).
+- At commit ``6965780`` the reset flag ECO's route is not recorded, so that commit
+  routes its 42 nets again (two rounds, 39 and 28 minutes on 14 threads in
+  ``release-1.3``). On main after 1.3 it has a record from this run's build
+  (``runs/moldavite_ffe-eco-9.rst``).
 
 Release 1.2
 -----------

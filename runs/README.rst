@@ -524,3 +524,15 @@ record of each run gives the tool's lines, the diagnosis and the change that fol
      -
      - 0 (sign-off's windows)
      - 31 cells added
+   * - ``moldavite_ffe-eco-9``
+     - top
+     - the reset flag ECO's route recorded from ``release-1.3``'s build (43 nets) and
+       written again from the capture stride's final top in a second worktree: final
+       top equal to the release run's in placement, connectivity, every wire, SPEF,
+       netlist and GDS (but for its dates), in 21 minutes instead of 78
+     - +6.5 (repair session, SS)
+     -
+     - +16.9 (repair session, SS)
+     -
+     - 0 (written from the record)
+     - 31 cells added
